@@ -1,0 +1,563 @@
+Chilaw-ISQ interface
+====================
+
+The block ``isq`` renames four decoded uops a cycle, flags included, keeps them in
+four wakeup queues of ``ENTRIES`` entries (12 in this build), and issues the oldest
+ready uop of each queue on its own issue port. This note gives what is seen at the
+ports and registers, cycle by cycle, fully enough to verify the block from. Every
+port is registered at its edge and every output comes from a flop.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.111 ns (900 MHz).
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous at the pin, synchronized by two flops.
+   * - ``s_axi_aclk``
+     - in
+     - The AXI4-Lite clock, 2.222 ns, divided from ``clk`` at chip level and rising
+       with a rising edge of ``clk``. It is sampled as data by a flop on ``clk``, and
+       the sampled phase enables the clock gate that clocks the AXI4-Lite registers.
+       These registers are therefore clocked by ``clk`` on exactly the edges where
+       ``s_axi_aclk`` rises, and skew between the two pins costs only data margin.
+   * - ``s_axi_aresetn``
+     - in
+     - AXI4-Lite reset, active low, asynchronous at the pin, synchronized by two
+       flops on the AXI4-Lite clock.
+
+A core reset alone empties the queues, dispatch buffers and rename stages, restores
+the reset map and free list, invalidates every checkpoint, clears the counters and
+the BIST status, and holds ``uop_ready`` and ``issue_valid`` low. Retire, recovery
+and load-return inputs are ignored while the core is in reset. The AXI4-Lite slave
+keeps answering, and answers an access to a core register with SLVERR.
+
+An AXI4-Lite reset alone returns the queue limits and ``BIST_CTRL`` to their reset
+values, drops the transfer in flight (no response is given for it), and holds
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` low. The scheduler keeps running. A BIST run in progress goes on.
+
+Each reset ends a few cycles after its pin is released (two synchronizer stages).
+From then on the port behind it accepts a transfer in any cycle, the first one
+included.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Description
+   * - ``uop_valid``
+     - 4
+     - in
+     - west
+     - Slot *i* holds a uop.
+   * - ``uop_data``
+     - 384
+     - in
+     - west
+     - Four decoded uops, slot *i* in bits ``96*i+95 : 96*i``.
+   * - ``uop_ready``
+     - 4
+     - out
+     - west
+     - Four equal copies of one registered ready, one per slot.
+   * - ``retire_valid``
+     - 4
+     - in
+     - west
+     - Retire port *j* returns a tag to the free list.
+   * - ``retire_tag``
+     - 32
+     - in
+     - west
+     - Tag of port *j* in bits ``8*j+7 : 8*j``.
+   * - ``recover_valid``
+     - 1
+     - in
+     - west
+     - A branch mispredicted.
+   * - ``recover_ckpt``
+     - 5
+     - in
+     - west
+     - Checkpoint number of the mispredicted branch.
+   * - ``recover_release_valid``
+     - 4
+     - in
+     - west
+     - Release port *k* names a branch that resolved correctly.
+   * - ``recover_release_ckpt``
+     - 20
+     - in
+     - west
+     - Checkpoint of release port *k* in bits ``5*k+4 : 5*k``.
+   * - ``issue_valid``
+     - 4
+     - out
+     - east
+     - Issue port *q* carries a uop of queue *q*.
+   * - ``issue_data``
+     - 440
+     - out
+     - east
+     - Port *q* in bits ``110*q+109 : 110*q``.
+   * - ``load_valid``
+     - 2
+     - in
+     - east
+     - Load-return port *j* returns a result tag.
+   * - ``load_tag``
+     - 16
+     - in
+     - east
+     - Tag of port *j* in bits ``8*j+7 : 8*j``.
+   * - ``s_axi_*``
+     - 
+     - 
+     - north
+     - AXI4-Lite slave, 12-bit address, 32-bit data, with ``awaddr``, ``awvalid``,
+       ``awready``, ``wdata``, ``wstrb``, ``wvalid``, ``wready``, ``bresp``,
+       ``bvalid``, ``bready``, ``araddr``, ``arvalid``, ``arready``, ``rdata``,
+       ``rresp``, ``rvalid`` and ``rready``. The protection signals are not used
+       and are left out.
+   * - ``xbus_in_data``
+     - 256
+     - in
+     - south
+     - Load data returning to the vector unit.
+   * - ``xbus_in_ctrl``
+     - 32
+     - in
+     - south
+     - Its control. Bit 0 is the valid bit.
+   * - ``xbus_out_data``
+     - 256
+     - out
+     - north
+     - ``xbus_in_data`` one cycle later, for a valid transfer.
+   * - ``xbus_out_ctrl``
+     - 32
+     - out
+     - north
+     - ``xbus_in_ctrl`` one cycle later, for a valid transfer.
+   * - ``scan_en``
+     - 1
+     - in
+     - south
+     - Scan shift enable. Also the test enable of every clock gate.
+   * - ``test_mode``
+     - 1
+     - in
+     - south
+     - Test mode. The synchronized resets are bypassed by ``rst_n`` and
+       ``s_axi_aresetn`` so that the tester controls them.
+   * - ``scan_in``
+     - 16
+     - in
+     - south
+     - Scan chain inputs.
+   * - ``scan_out``
+     - 16
+     - out
+     - south
+     - Scan chain outputs. Held low in the RTL and connected when the chains are
+       stitched.
+
+Uop format
+----------
+
+Bits of one slot of ``uop_data``. A uop *writes a tag* when ``dst_en`` is set or
+``flag_wr`` is not zero. Flags are kept in three groups: CF, OF and SZAP (SF, ZF, AF
+and PF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 3:0
+     - ``dst_reg``
+     - Integer destination register.
+   * - 4
+     - ``dst_en``
+     - The uop writes ``dst_reg``.
+   * - 7:5
+     - ``flag_wr``
+     - Flag groups written: bit 5 CF, bit 6 OF, bit 7 SZAP.
+   * - 11:8
+     - ``src1_reg``
+     - First register source.
+   * - 12
+     - ``src1_en``
+     - The uop reads ``src1_reg``.
+   * - 16:13
+     - ``src2_reg``
+     - Second register source.
+   * - 17
+     - ``src2_en``
+     - The uop reads ``src2_reg``.
+   * - 20:18
+     - ``flag_rd``
+     - Flag groups read: bit 18 CF, bit 19 OF, bit 20 SZAP.
+   * - 21
+     - ``branch``
+     - The uop is a branch and takes a checkpoint.
+   * - 22
+     - ``fast``
+     - Single-cycle result. The uop broadcasts its tag when it is selected. A uop
+       without ``fast`` (a load, a multi-cycle operation) does not broadcast, and its
+       tag comes back on a load-return port.
+   * - 42:23
+     - ``ctrl``
+     - Control fields for the execution units, passed through.
+   * - 74:43
+     - ``imm``
+     - Immediate or displacement, passed through.
+   * - 95:75
+     - reserved
+     - Not read. The decoder drives them low.
+
+A uop that writes flags must be ``fast``, since flag sources compare only against
+the ALU broadcasts. The decoder splits a multi-cycle flag writer into a multi-cycle
+uop and a single-cycle flag uop. The block has an assertion on a uop with
+``flag_wr`` set and ``fast`` clear, and treats such a uop as ``fast``.
+
+Issue format
+------------
+
+Bits of one port of ``issue_data``. The payload SRAMs hold bits 109:18 (92 bits).
+A source that the uop does not read has tag 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 7:0
+     - ``dst_tag``
+     - Tag written, or 0 for a uop that writes none.
+   * - 8
+     - ``dst_en``
+     - As in the uop.
+   * - 11:9
+     - ``flag_wr``
+     - As in the uop.
+   * - 12
+     - ``branch``
+     - As in the uop.
+   * - 17:13
+     - ``ckpt``
+     - For a branch, its own checkpoint number, which the core names in a recovery
+       or a release. Zero for other uops.
+   * - 25:18
+     - ``src1_tag``
+     - 
+   * - 33:26
+     - ``src2_tag``
+     - 
+   * - 41:34
+     - ``cf_tag``
+     - Last writer of CF before the uop.
+   * - 49:42
+     - ``of_tag``
+     - Last writer of OF.
+   * - 57:50
+     - ``szap_tag``
+     - Last writer of SZAP.
+   * - 77:58
+     - ``ctrl``
+     - From the uop.
+   * - 109:78
+     - ``imm``
+     - From the uop.
+
+Normal operation
+----------------
+
+Taking uops
+~~~~~~~~~~~
+
+A group is taken in a cycle where ``uop_ready`` is high. Every slot whose
+``uop_valid`` bit is set in that cycle is taken, and slots are renamed in slot
+order. Empty slots may sit anywhere in a group. The uop in slot *i* always goes to
+queue *i* and leaves on issue port *i*.
+
+``uop_ready`` is registered and never depends on the group offered in the same
+cycle. Behind the input register the block has a second group register, so a group
+taken while rename stalls waits there. ``uop_ready`` is low in a cycle when that
+second register is full, while the core is in reset, while BIST runs or
+``BIST_CTRL.HOLD`` is set, and in the second cycle after a recovery. Rename stalls a
+group while a queue that it needs has no credit, while the free list holds fewer
+tags than the group writes, while fewer checkpoints are free than the group has
+branches, or while the checkpoint writes of an earlier group are still pending and
+this group has a branch.
+
+Rename
+~~~~~~
+
+The map holds a tag for each of the 16 integer registers and each of the three flag
+groups. At reset register *r* maps to tag *r* and all three flag groups map to tag 0.
+Tags are 8 bits, and 240 of them (0 to 239) circulate.
+
+Each source is renamed to the tag of the last earlier writer in the same group, or
+else to the map. Each uop that writes a tag pops one from the free list, in slot
+order, and that tag becomes the uop's ``dst_tag`` for ``dst_reg`` (if ``dst_en``)
+and for each group in ``flag_wr``. The map is written with the group's last writers
+at the end of the group's first rename cycle, so the next group sees them.
+
+Free list
+~~~~~~~~~
+
+The free list is a FIFO of 224 tags. At reset it holds tags 16 to 239 in increasing
+order, with 16 at its head, and is full. Rename pops from the head. In each cycle
+the valid retire ports push their tags at the tail in port order (0 to 3). A retired
+tag must be one that no committed mapping holds, and that is not already free. The
+core tracks that one tag can hold an integer register and flag groups at once.
+
+Ready state and wakeup
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every tag is ready after reset. Popping a tag makes it not ready. A tag becomes
+ready when a ``fast`` uop that writes it is selected (the ALU broadcast), or when
+it returns on a load-return port. Register sources compare against both, flag
+sources only against the ALU broadcasts. A uop may be selected once all the sources
+that it reads are ready.
+
+Select and issue
+~~~~~~~~~~~~~~~~
+
+Each queue selects its oldest uop whose sources are ready, by the order in which
+the uops entered the queue, and issues at most one uop a cycle. Nothing else limits
+the rate, so four uops issue in every cycle while the queues hold ready uops.
+
+Pipeline timing
+~~~~~~~~~~~~~~~
+
+Cycles are counted from the cycle in which a group is taken (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Input register
+   * - 1
+     - Rename 1: map read, group dependences, tag pops, checkpoint numbers, map write
+   * - 2
+     - Rename 2: bypass inside the group, first checkpoint write, ready-state read
+   * - 3
+     - Dispatch: queue entry and payload written, or the uop waits in its queue's
+       dispatch buffer
+   * - 4
+     - Select, and the ALU broadcast of the selected tag
+   * - 5
+     - Payload read
+   * - 6
+     - ``issue_valid`` high
+
+These latencies hold exactly when nothing stalls:
+
+- A uop taken in cycle 0 whose sources are ready, and which is the oldest ready uop
+  of its queue in cycle 4, has ``issue_valid`` high in cycle 6.
+- A ``fast`` producer that leaves in cycle *t* lets a consumer that is already in a
+  queue, or in the same or the next group, leave in cycle *t* + 1.
+- A tag that arrives on ``load_tag`` in cycle *L* lets a waiting consumer leave in
+  cycle *L* + 4.
+
+Queue credits and limits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Queue *q* holds at most ``QLIMITq`` valid entries (``ENTRIES`` after reset), and has
+a dispatch buffer of four uops. Rename gives a uop to queue *q* only while the uops
+held for it in rename, its buffer and the queue number fewer than ``QLIMITq`` + 4.
+An entry freed by select is written again in the next cycle from the buffer. A
+limit may be lowered below the number of entries in use. No entry is removed then,
+and no new entry is written into the queue until it holds fewer valid entries than
+the new limit.
+
+Branches and checkpoints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each branch takes the next of 32 checkpoint numbers in order, and its checkpoint
+holds the map and the free-list head as they stand just after the branch. A group
+may hold up to four branches. All its uops are renamed in the same cycle and can
+leave in cycle 6. The checkpoint SRAMs take one write a cycle, so the snapshots of a
+group's later branches wait in flops and are written in the following cycles.
+
+Each uop carries the number of the youngest checkpoint taken before it. It is
+*non-speculative* when that checkpoint is no longer live, because then every older
+branch has resolved. A uop renamed with no live checkpoint is non-speculative from
+the start. Every stage from rename to the issue register keeps this bit up to
+date, dispatch buffers included.
+
+``recover_release_valid[k]`` with ``recover_release_ckpt`` names a live checkpoint
+whose branch resolved correctly. Releases may come in any order. Checkpoints free in
+order, from the oldest live one, once their branches are released, at most four a
+cycle.
+
+Recovery
+~~~~~~~~
+
+``recover_valid`` in cycle *R* names the checkpoint *c* of a mispredicted branch.
+
+- If *c* is not live, the recovery is ignored.
+- Groups taken in cycles *R* and *R* + 1 are dropped, with everything in the rename
+  and dispatch stages. ``uop_ready`` is low in *R* + 2. Groups taken from *R* + 3
+  on are renamed from the map and free-list head of checkpoint *c*.
+- Uops younger than the branch that wait in the dispatch buffers or the queues are
+  removed at the end of *R* + 1. Non-speculative uops are never removed.
+- ``issue_valid`` in cycle *R* + 1 may still carry a uop younger than the branch,
+  and the core must squash it. From *R* + 2 on, no uop younger than the branch
+  leaves the block.
+- Checkpoint *c* and every younger one become free. The next branch takes *c*.
+
+Retire ports keep working during a recovery. The core never returns the tag of a
+squashed load after cycle *R*, and never names in a release or recovery a branch
+that an earlier recovery squashed.
+
+Crossing bus
+~~~~~~~~~~~~
+
+``xbus_in_ctrl[0]`` is the valid bit. The transfer of cycle *t* appears on
+``xbus_out_data`` and ``xbus_out_ctrl`` in cycle *t* + 1. The output valid bit is
+low after reset and in every cycle after one without a transfer. The other output
+bits hold the last valid transfer. The bus has no path into the scheduler.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests in one cycle
+     - Outcome
+   * - A retire push and a mispredict restore
+     - Both take effect. The head is restored and the pushed tags join the tail.
+   * - A recovery read and a checkpoint write
+     - The read wins. The write is dropped, since it belongs to a younger branch.
+   * - A release and a recovery of the same checkpoint
+     - The recovery is taken and the release is ignored. Releases of checkpoints
+       older than the recovered one are taken, younger ones are ignored.
+   * - A broadcast and an allocation of the same tag
+     - The allocation wins, and the tag is not ready.
+   * - Two equal load tags
+     - The tag becomes ready once.
+   * - An AXI4-Lite read and write of one register
+     - The slave serves one transfer at a time and the write goes first, so the
+       read returns the written value.
+   * - A queue limit changed while the queue holds more
+     - Nothing is removed. The queue takes no new entry until it holds fewer than
+       the new limit.
+   * - A BIST start while uops are in flight
+     - The start answers SLVERR and nothing changes.
+   * - Retire, release, recovery or load return during BIST
+     - Retire and load return act as usual. No checkpoint is live during BIST, so
+       a recovery or release is ignored.
+
+Registers
+---------
+
+The AXI4-Lite slave decodes a 12-bit byte address. Registers are 32 bits wide. An
+unmapped address answers DECERR. A write to a read-only register answers SLVERR
+and changes nothing. While the core is in reset, an access to a core register
+answers SLVERR. ``wstrb`` selects the bytes written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - AXI
+     - 0x4953_51\ *nn*
+     - Bits 31:8 are 0x495351, bits 7:0 are ``ENTRIES``.
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - AXI
+     - 
+     - Bit 0: core in reset. Bit 1: core idle. Bit 2: BIST busy. Readable in a core
+       reset, when bits 1 and 2 read 0.
+   * - 0x010 + 4\ *q*
+     - ``QLIMITq``
+     - RW
+     - AXI
+     - ``ENTRIES``
+     - Bits 4:0: most valid entries of queue *q*. A value outside 1 to ``ENTRIES``
+       answers SLVERR and changes nothing.
+   * - 0x020
+     - ``BIST_CTRL``
+     - RW
+     - AXI
+     - 0
+     - Bit 0 ``HOLD``: holds ``uop_ready`` low. Bit 1 ``START``: writing 1 starts
+       BIST if ``HOLD`` already reads 1 and the core is idle, and answers SLVERR
+       otherwise. ``START`` reads 0.
+   * - 0x024
+     - ``BIST_STATUS``
+     - RO
+     - core
+     - 0
+     - Bit 0 busy, bit 1 done, bit 2 fail, bits 15:4 the macros that failed (bits
+       4 to 11 the payload SRAMs of queues 0 to 3, two each, bits 12 to 15 the
+       checkpoint SRAMs).
+   * - 0x030
+     - ``COUNTER_CLEAR``
+     - WO
+     - core
+     - 
+     - Writing 1 to bit 0 clears every counter. Reads answer SLVERR.
+   * - 0x040 + 4\ *q*
+     - ``ISSUED_q``
+     - RO
+     - core
+     - 0
+     - Uops issued on port *q*, wrapping at 2\ :sup:`32`.
+   * - 0x050
+     - ``STALLS``
+     - RO
+     - core
+     - 0
+     - Cycles with a ``uop_valid`` bit high and ``uop_ready`` low.
+   * - 0x054
+     - ``RECOVERIES``
+     - RO
+     - core
+     - 0
+     - Recoveries taken (a live checkpoint was named).
+
+The core is idle when no checkpoint is live and the input and rename stages, the
+dispatch buffers, the queues and the payload and issue stages are empty.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs March C- over all twelve macros at once, through their wrappers, and
+takes about 10 x 32 cycles. ``BIST_STATUS.busy`` is set from the start until the
+run ends, and ``done`` is then set with ``fail`` and the failing macros.
+``uop_ready`` stays low while BIST runs. The macros' contents are undefined
+afterwards, which is harmless because no checkpoint is live and every queue is
+empty.
