@@ -402,9 +402,10 @@ leave in cycle 6. The checkpoint SRAMs take one write a cycle, so the snapshots 
 group's later branches wait in flops and are written in the following cycles.
 
 Each uop carries the number of the youngest checkpoint taken before it. It is
-*non-speculative* when that checkpoint is no longer live, because then every older
-branch has resolved. A uop renamed with no live checkpoint is non-speculative from
-the start. Every stage from rename to the issue register keeps this bit up to
+*non-speculative* once that checkpoint has been freed by a release, because then
+every older branch has resolved. A checkpoint freed by a recovery does not make a
+uop non-speculative, since the uops behind it are being removed. A uop renamed with
+no live checkpoint is non-speculative from the start. Every stage from rename to the issue register keeps this bit up to
 date, dispatch buffers included.
 
 ``recover_release_valid[k]`` with ``recover_release_ckpt`` names a live checkpoint
