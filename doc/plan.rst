@@ -1,0 +1,521 @@
+Chilaw-ISQ plan
+===============
+
+Chilaw-ISQ is the integer scheduler of an out-of-order x86-class core. It renames
+four uops a cycle, flags included, keeps them in four wakeup queues and issues the
+oldest ready uop of each queue on its own issue port. Flags are renamed as operands,
+so a flag consumer names its producer by an ordinary 8-bit tag. The block is hardened
+flat as ``isq`` in ASAP7 at 900 MHz, with 12 SRAM macros and about 50,000 placed
+instances. The ports, formats, registers and cycle-exact behaviour are specified in
+the interface specification (*Chilaw-ISQ interface*). This note covers how the block
+is built and where its main sizes and margins come from.
+
+We harden one level only. The one-cycle wakeup loop runs from the selects of all four
+queues back to the comparators of all four queues, so any partition boundary would
+cut the loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Top module and level
+     - ``isq``, flat
+   * - Modes
+     - ``func`` and ``shift``
+   * - Core clock
+     - ``clk``, 1.111 ns (900 MHz)
+   * - AXI4-Lite clock
+     - ``s_axi_aclk``, 2.222 ns, made inside the block from ``clk`` (see Clocking)
+   * - Resets
+     - ``rst_n`` (core) and ``s_axi_aresetn`` (AXI4-Lite), active low
+   * - Entries per queue
+     - ``ENTRIES`` = 12 (8 to 16 accepted)
+   * - Macros
+     - 8 ``fakeregfile_32x46`` (payload), 4 ``fakeram_32x46`` (checkpoints)
+
+Pipeline
+--------
+
+A group taken in cycle 0 can leave on the issue ports in cycle 6, one cycle inside
+the 7-cycle target. The cycle numbers below are those of the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - Input
+     - Group captured at the west edge. A second group register behind it holds a
+       group that was taken while rename stalls.
+   * - 1
+     - Rename 1
+     - Map read for two register sources and three flag groups per uop,
+       dependences inside the group, tags popped, checkpoint numbers given to every
+       branch of the group, map written with the group's last writers.
+   * - 2
+     - Rename 2
+     - Bypass inside the group, ready-table read, first snapshot written. Later
+       snapshots of the group go to the snapshot buffer.
+   * - 3
+     - Dispatch
+     - Entry and payload written, or the uop waits in the queue's dispatch buffer.
+       New and waiting uops compare against the live and the registered broadcasts.
+   * - 4
+     - Select
+     - Oldest ready entry chosen, its destination tag driven to all four queues,
+       payload read address sampled.
+   * - 5
+     - Payload
+     - SRAM read data into the issue register.
+   * - 6
+     - Issue
+     - ``issue_valid`` and ``issue_data`` from flops.
+
+The wakeup loop runs from the request flops through select, tag mux, tag drive,
+compare, match OR and ready AND back into the ready flops, all in one cycle. A
+consumer woken by a producer selected in cycle 4 is selected in cycle 5, so a chain
+of dependent single-cycle uops issues one a cycle. Loads and other multi-cycle uops
+do not broadcast at select. Their consumers wake on the load-return tags, which are
+registered at the east edge and broadcast one cycle later.
+
+The ready table in rename is set from registered broadcasts, one cycle late. A
+direct set would form a second loop, longer than the wakeup loop by the wire from
+the spine back to rename. The dispatch stage closes the gap by comparing against the
+broadcasts of its own cycle and of the cycle before.
+
+A group may hold up to four branches, and the whole group is renamed in one cycle.
+The checkpoint SRAMs take one write a cycle, so the second to fourth snapshots wait
+and are written in cycles 3 to 5. The snapshot buffer holds the map and free-list
+head from before the group and the group's destinations, so each snapshot is formed
+in flops as it is written. Rename stalls a following group that has a branch while
+writes are pending. A recovery can never name a pending snapshot, because its branch
+leaves in cycle 6 at the earliest, after the last pending write in cycle 5.
+
+Units
+-----
+
+Hardest first. Every module sits in its own file with the prefix ``isq_``.
+
+- Wakeup queues. Each entry holds two register tags, three flag tags, five ready
+  bits, a valid bit, its checkpoint number, the non-speculative bit and its
+  destination tag, all in flops. Flag tags compare against the four ALU tags only,
+  register tags also against the two load tags.
+- Select. One age matrix per queue, oldest ready entry first. A new entry is younger
+  than every valid one.
+- Rename. The 152-bit map (16 registers and the groups CF, OF and SZAP, 8 bits
+  each), the bypass inside the group and the 240-bit ready table.
+- Free list. 224 tags of 8 bits in flops, in four banks of 56, so that four pops and
+  four pushes touch each bank once a cycle. Head and tail are 9 bits with a phase
+  bit.
+- Checkpoints. 32 snapshots of 184 bits (map, 9-bit free-list head and 23 spare
+  bits) in four 32x46 single-port SRAMs, plus the snapshot buffer.
+- Dispatch buffers. Four renamed uops per queue. The non-speculative bit is kept
+  up to date in every stage from rename to the issue register, buffers included.
+- Payload. Two 1R1W 32x46 SRAMs per queue (92 bits a uop), addressed by entry
+  number.
+- Crossing bus. 288 flops of its own with no path into the scheduler. Data and
+  control bits 31:1 are clock-gated on the valid bit, which is clocked every cycle
+  and reset.
+- Control. AXI4-Lite slave, queue limits, counters and the March C- BIST engine for
+  all 12 macros.
+- Wrappers. Single-port SRAM, 1R1W SRAM, clock gate, two-flop synchronizer and reset
+  synchronizer. Both SRAMs have simulation models of our own, because the kit's
+  single-port model ORs each write into the old word and the kit's 1R1W model has
+  wrong ports.
+
+Sizes and margins
+-----------------
+
+Wakeup loop
+~~~~~~~~~~~
+
+At the slow corner the loop has (1.111 - 0.035) / 1.05 = 1.025 ns, after the setup
+uncertainty and the 5% late derate. "Evaluation of Issue Queue Delay" (Kora and
+Ando), section 5.5, finds that wakeup, select and the tag read take about equal
+shares of the issue queue's loop. Our destination tags sit in flops, so the tag read
+becomes a one-hot mux, and we split the loop in roughly equal thirds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget at SS (ns)
+   * - Clock-to-output and setup of the loop flops (LVT scan flops)
+     - 0.09
+   * - Select (age matrix over 12 entries)
+     - 0.30
+   * - Tag mux and tag drive across four bands
+     - 0.32
+   * - Compare, match OR and ready AND
+     - 0.28
+   * - Left for placement and routing detours
+     - 0.035
+
+The loop flops are LVT, because an RVT scan flop takes about 0.13 ns of
+clock-to-output and setup. Each ALU tag bit drives 5 x 4 x ``ENTRIES`` comparator inputs (240
+at 12 entries), and each load tag bit 2 x 4 x ``ENTRIES`` (96). A tag line runs about
+100 um along the spine and into every band, so it is buffered as a tree, as section
+5.4 of the same paper shows for long tag lines. An entry compares 24 tags a cycle (20
+against the ALU tags and 4 against the load tags), so the four queues hold 1,152
+8-bit comparators at 12 entries.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the port registers. What is left inside
+the block is the period less the uncertainty (0.035 ns) and the outside delay, and
+it must hold the wire between pin and edge register and the register's setup or
+clock-to-output, at the slow corner with 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (ns)
+     - Inside (ns)
+   * - ``uop_valid``, ``uop_data`` in
+     - ``clk``
+     - 0.500
+     - 0.576
+   * - ``uop_ready`` out
+     - ``clk``
+     - 0.555
+     - 0.521
+   * - ``retire_*``, ``recover_*`` in
+     - ``clk``
+     - 0.445
+     - 0.631
+   * - ``load_*`` in
+     - ``clk``
+     - 0.610
+     - 0.466
+   * - ``issue_*`` out
+     - ``clk``
+     - 0.555
+     - 0.521
+   * - ``xbus_in_*`` in, ``xbus_out_*`` out
+     - ``clk``
+     - 0.445
+     - 0.631
+   * - ``s_axi_aclk`` in (sampled as data)
+     - ``clk``
+     - 0.389 (35%)
+     - 0.687
+   * - other ``s_axi_*``, both ways
+     - ``s_axi_aclk``
+     - 0.778 (35%)
+     - 1.409
+
+The load tags have the least room, so their registers stand at the east edge next to
+their pins. ``uop_ready`` is registered and never depends on the group offered in the
+same cycle, because ``uop_data`` arrives at 0.500 ns and would leave no time to decide
+on it.
+
+Tags and free list
+~~~~~~~~~~~~~~~~~~
+
+The committed map always holds at least 16 distinct tags, one per integer register,
+since a uop writes at most one register. Flag groups may share a register's tag,
+because a flag writer puts its flags in the side field of its destination. At reset
+the three flag groups share tag 0. With a free list of 224, the smallest tag count
+that can never overflow it is 224 + 16 = 240, so tags 0 to 239 circulate and fit in
+8 bits. The list is full at reset with tags 16 to 239.
+
+Head and tail carry a phase bit (9 bits) so that a full and an empty list differ. The
+head is part of each checkpoint, and the free count is taken modulo 448.
+
+Checkpoints
+~~~~~~~~~~~
+
+A snapshot holds the 152-bit map and the 9-bit head. Four 46-bit macros give 184
+bits, which leaves 23 spare. 32 snapshots cover one unresolved branch each. The
+snapshot buffer holds one group, because a following group with a branch does not
+leave rename 1 before the last write of the earlier group. At most three snapshots wait, since a group holds at most four
+branches and the first snapshot is written in rename 2.
+
+Queue credits
+~~~~~~~~~~~~~
+
+An entry freed by select in cycle *s* is seen by rename in cycle *s* + 1. The uop
+renamed then reaches dispatch in *s* + 3 and is valid in the queue from *s* + 4. With
+credits of ``ENTRIES`` alone, a queue that issues every cycle would hold
+``ENTRIES`` - 4 valid entries. Credits of ``ENTRIES`` + 4, with a dispatch buffer of
+four uops per queue, keep the queue at ``ENTRIES`` or ``ENTRIES`` - 1 valid entries
+while it issues every cycle.
+
+Payload SRAM columns
+~~~~~~~~~~~~~~~~~~~~
+
+A ``fakeregfile_32x46`` is 6.08 x 16.8 um with all its pins on one edge, on M4. Eight
+of them in one column would need 134.4 um before halos, more than the core height
+of about 117 um. We place them in two columns of four. A column needs at least 4 x
+16.8 um plus three 4 um gaps between halos (79.2 um), and in practice one pair stands
+in each queue band. The inner column (R0) faces west to
+the select spine, and the outer column is mirrored (MY) to face east toward the issue
+registers. Facing both columns one way would put the outer column's pins against the
+inner column's back.
+
+The channel between the columns is at least 8 um. That holds a 2 um halo for each
+macro and 4 um that carry no rows, since a short row segment between two macros
+would get no tap. The macros obstruct M1 to M4 only, so the wires between the spine
+and the outer column cross both macros on M5 to M7.
+
+Crossing-bus channel
+~~~~~~~~~~~~~~~~~~~~
+
+The bus carries 288 wires from the south edge to the north edge. They run on M5
+(0.048 um pitch) and M7 (0.064 um pitch), so that rename's outputs can cross the
+channel on M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel width 20 um
+     - M5
+     - M7
+     - Both
+   * - Vertical tracks
+     - 416
+     - 312
+     - 728
+   * - Pin slots at every second track
+     - 208
+     - 156
+     - 364
+
+The pins need 288 of the 364 slots (79%), which sets the width, and the wires then
+use 40% of the tracks. The rest serves the straps, the clock and the local wiring of
+the flops. The 288 flops (``SDFHx1``, 0.365 um2 each) take 105 um2 and are fenced at
+mid-height of the channel in a region of about 20 x 9 um.
+
+Outline
+~~~~~~~
+
+The core is a 3:2 rectangle, wider than tall, at 47% utilization of cells, taps and
+macros, and is fixed at RTL freeze. The macros take 8 x 102.1 + 4 x 68.1 = 1,089.5
+um2. With the cell area *A* from synthesis, the core area is (*A* + 1,089.5) / 0.47,
+its width is the square root of 1.5 times that area, and its height is two thirds of
+its width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planning estimate
+     - From the first synthesis
+   * - Cell area (um2)
+     - 8,500
+     - *to be filled*
+   * - Core area (um2)
+     - 20,400
+     - *to be filled*
+   * - Core width x height (um)
+     - 175 x 117
+     - *to be filled*
+   * - Die width x height (um)
+     - core plus the kit's margin
+     - *to be filled*
+
+The size limit in the sign-off configuration (``cells`` = 100,000) is twice the
+50,000 target, because synthesis settings alone move the count by half. The real size
+is held by the 47% outline and by the placed instance count, which the floorplan
+check measures.
+
+Clocking
+--------
+
+``clk`` enters at the north centre and has one tree. The flops of the wakeup array
+get their own leaf clusters, so that the clock buffers stay out of the tag-line
+channels. Clock gates are used throughout for wide enabled registers, each an ICG
+cell with its test enable on ``scan_en``.
+
+The AXI4-Lite registers run on ``clk`` itself. A flop on ``clk`` samples the
+``s_axi_aclk`` pin as data, and the sampled level enables a clock gate, so the gated
+clock pulses on exactly the ``clk`` edges where ``s_axi_aclk`` rises. The pin changes
+at ``clk`` rising edges, so each edge samples the level of the cycle before it, and a
+sampled 1 means that the pin rises at the next edge. The constraints define the 450
+MHz clock ``s_axi_aclk`` as a generated clock of ``clk`` at the gate output. It is a
+branch of the ``clk`` tree and is balanced with it, and paths between the AXI4-Lite
+registers and the core registers are timed as single-cycle ``clk`` paths. Skew between the two
+clock pins at chip level costs only data margin on the sampling flop, within the
+0.389 ns input budget of that pin.
+
+In ``shift`` both clock pins run at 10 ns from the tester. ``scan_en`` opens every
+clock gate, the AXI4-Lite one included, so every flop shifts on ``clk``.
+
+Resets
+------
+
+Both reset pins are asynchronous and are synchronized by two flops in their own
+domain, the AXI4-Lite one on the gated AXI clock. Every other flop resets
+synchronously, because ASAP7's scan flops have no reset pin. In ``test_mode`` the
+pins drive the internal resets directly, so that the tester controls them.
+
+A core reset alone empties the pipeline, restores the reset map and free list,
+invalidates the checkpoints and clears the counters, while the AXI4-Lite slave keeps
+answering. An AXI4-Lite reset alone returns the queue limits and ``BIST_CTRL`` to
+their reset values and drops the transfer in flight, while the scheduler keeps
+running. What each port does during and after each reset is specified in the
+interface specification, section *Clocks and resets*.
+
+Floorplan
+---------
+
+Data flows west to east and the crossing bus runs south to north. The planning widths
+below are for the 175 x 117 um estimate and scale with the final outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width (um)
+     - Contents
+   * - West
+     - 60
+     - Uop, retire and recovery registers at the edge, rename, the ready table and
+       the free list. The four checkpoint SRAMs stand in a column, mirrored (MY) so
+       that their pins face east toward the map.
+   * - Crossing-bus channel
+     - 20
+     - Bus wires on M5 and M7, its flops fenced at mid-height, its pins centred on
+       the channel (inputs south, outputs north).
+   * - Array
+     - 60
+     - Four queue bands stacked north to south, each with its dispatch buffer at its
+       west end. Selects and destination-tag flops of all four queues in a spine at
+       the east side of the array.
+   * - East
+     - 35
+     - Payload SRAMs in two columns with the 8 um channel, then the issue registers
+       and the load-tag registers at the east edge.
+
+Pins are placed by edge as the interface specification lists them. The west and east
+edges each take about 460 signal pins on M4 and M6, and the north edge the 288 bus
+outputs, the AXI4-Lite port, ``clk`` and ``rst_n``. The south edge holds the 288 bus
+inputs and the test ports.
+
+Power grid
+----------
+
+Signals route on M1 to M7. M8 and M9 carry power from bumps on a 50 um grid over the
+whole block, alternating VDD and VSS, so the bumps of one rail are 71 to 100 um
+apart. Each rail takes at least a quarter of M8 and of M9. Sign-off feeds each rail
+where its M9 straps cross a bump's 16 um landing pad. The bump grid is aligned so
+that a bump column runs over the payload columns, and each SRAM pair lies between a
+VDD and a VSS bump of that column.
+
+The limit is 19 mV at 1.25 times the virus power. The static drop is linear in the
+current, so that is 15.2 mV at the virus power itself, which is 2.17% of the typical
+corner's 0.70 V at which sign-off measures power. We split it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget (mV)
+     - Estimate (mV)
+   * - M8 and M9, bump to strap
+     - 10
+     - 4.4
+   * - M7 down to the cell rails
+     - 3
+     - 
+   * - Margin
+     - 2.2
+     - 
+   * - Total at the virus power
+     - 15.2
+     - 
+
+Only the total is checked (the sign-off ir check, per rail). The split guides the
+strap design.
+
+The virus takes each 1R1W macro at 2.0 mW and each checkpoint macro at 1.5 mW (22 mW
+for the 12), and we estimate 40 to 50 mW for the block, about 2 W/mm2. At 45 mW and
+0.70 V the block draws 64 mA. Each bump of one rail serves 2 x 50\ :sup:`2` = 5,000
+um2, so it carries about 16 mA. We take the two strap layers as one sheet of :math:`R_s` = 1.6
+ohm per square for each rail (0.4 ohm per square for M9 at a quarter of its width, M8
+taken as equal). A bump fed over a pad of radius *a* = 8 um that serves a disc of
+radius *b* = 40 um then drops
+:math:`\Delta V = \frac{I R_s}{2\pi} (\ln(b/a) - \frac{1}{2}) = 4.4` mV. Fed at one point
+(*a* about 0.5 um) the same bump drops 15.5 mV, above the whole budget, which agrees
+with the 2.7% measured on a similar grid with one point a bump. The 50 um pitch
+leaves room. At a 100 um pitch each bump would carry four times the current and drop
+about 29 mV even over its pad.
+
+The densest loads are the payload pairs (4 mW in 204 um2) and the wakeup array under
+the tag lines. Straps there are designed rather than stock, and their tracks on M5
+and M7 are counted against the tag lines' routing.
+
+Test
+----
+
+Full scan runs in ``shift`` at 100 MHz, with ``scan_en`` and ``test_mode`` held by
+case analysis in each mode. Plain flops are swapped for ``SDFH`` scan flops after the
+floorplan and stitched by location after the first global placement into 16 chains.
+Chains stay within one clock domain, so the AXI4-Lite flops form one chain of their
+own, and no chain ends on a synchronizer's first stage. ``SDFHx1`` has only an
+inverted output, so data inverts along a chain.
+
+We expect about 9,000 flops. With one short AXI4-Lite chain (about 200 flops), the
+other 15 chains hold about (9,000 - 200) / 15 = 587 flops each. The longest chain
+sets the shift time, about 590 cycles or 5.9 us per pattern at 100 MHz, load and
+unload overlapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planning estimate
+     - From the stitch
+   * - Scan flops
+     - 9,000
+     - *to be filled*
+   * - AXI4-Lite chain
+     - 200
+     - *to be filled*
+   * - Longest core chain
+     - 590
+     - *to be filled*
+   * - Shift time per pattern (us)
+     - 5.9
+     - *to be filled*
+
+A scan-shift simulation flushes every chain on the final netlist, and a BIST
+simulation runs on it too.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Measured by
+   * - Clock
+     - 1.111 ns, setup and hold at SS with 5% OCV, hold also at FF, both modes
+     - sign-off timing
+   * - Issue rate under the virus
+     - at least 3.95 uops a cycle
+     - test=workload
+   * - Uop input to issue output
+     - at most 7 cycles (6 planned)
+     - test=latency
+   * - Dependent single-cycle issue gap
+     - 1 cycle
+     - test=latency
+   * - Static IR drop
+     - 15.2 mV at the virus power, per rail
+     - sign-off ir check
+   * - SLVT share
+     - under 32% of cells
+     - cell count by threshold on the final netlist
+   * - Placed instances
+     - about 50,000
+     - floorplan check
