@@ -75,4 +75,22 @@ package isq_pkg;
     logic [SRAM_W-1:0] data;
   } bist_access_t;
 
+  // QUEUE ENTRY STATE, DISPATCH BUFFER TO ENTRY
+  typedef struct packed {
+    logic [SOURCES-1:0] ready;
+    logic [CKPT_W-1:0] ckpt;
+    logic nonspec;
+    logic broadcast;                          // tag goes out on the ALU broadcast at select
+    logic branch;
+    logic [2:0] flag_wr;
+    logic dst_en;
+    logic [TAG_W-1:0] dst_tag;
+  } entry_fields_t;
+
+  // BUFFERED UOP, PAYLOAD WORD AND ENTRY STATE
+  typedef struct packed {
+    logic [PAYLOAD_W-1:0] payload;            // issue bits 109:18, source tags in bits 39:0
+    entry_fields_t fields;
+  } queued_uop_t;
+
 endpackage
