@@ -1,0 +1,132 @@
+# PLACE AND ROUTE
+# The flow runs in build/flow/orfs with the router as its OpenROAD. Each stage's
+# database stays in the results folder, and a stage reruns only when the content
+# of its own inputs changed, together with the stages after it.
+FLOW_DIR ?= $(BUILD)/flow
+FLOW_WORK := $(FLOW_DIR)/orfs
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
+FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/$(TOP)/base
+FLOW_STAMPS := $(FLOW_DIR)/stamps
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC ?= constraints/isq_flow.sdc
+FUNC_SDC := constraints/isq_func.sdc
+FLOW_CORES ?= 6
+FLOW_SEED ?= 1
+
+PLACED_DEF := $(FLOW_DIR)/$(TOP)_placed.def
+PLACED_NETLIST := $(FLOW_DIR)/$(TOP)_placed.v
+SCAN_CHAINS := $(FLOW_DIR)/scan_chains.json
+BUMPS_TOML := signoff/$(TOP).bumps.toml
+PLACED_PICTURE := runs/placed.png
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 has no scan twin; the scan flops stay free for resizing.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
+    FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+    OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(FLOW_CORES) OR_SEED=$(FLOW_SEED) \
+    DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_STAGE = $(ORFS) -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+# Results of each stage in flow order. A reset removes those of the named stage
+# and every later one.
+STAGE_RESULTS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
+    2_4_floorplan_pdn 2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
+    3_4_place_resized 3_5_place_dp 3_place
+define stage_reset
+@echo "rerunning from $(1)"
+@mkdir -p $(FLOW_RESULTS)
+@cd $(FLOW_RESULTS) && found=0 && for stage in $(STAGE_RESULTS); do \
+    if [ $$stage = $(1) ]; then found=1; fi; \
+    if [ $$found = 1 ]; then rm -f $$stage.odb $$stage.sdc $$stage.def $$stage.v; fi; done
+endef
+
+FLOW_SETTINGS := TOP FLOW_CORES FLOW_SEED FLOW_DONT_USE ROUTER_VERSION
+
+# STAGE STAMPS
+$(FLOW_STAMPS)/netlist: $(FLOW_NETLIST) FORCE
+	$(call content_stamp,$(FLOW_NETLIST) $(FLOW_SDC) $(FUNC_SDC) flow/config.mk,$(FLOW_SETTINGS))
+
+$(FLOW_STAMPS)/floorplan: $(FLOW_STAMPS)/netlist FORCE
+	$(call content_stamp,flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl,)
+
+$(FLOW_STAMPS)/tapcell: FORCE
+	$(call content_stamp,flow/tapcell.tcl,)
+
+$(FLOW_STAMPS)/pdn: FORCE
+	$(call content_stamp,flow/pdn.tcl flow/bumps.tcl,)
+
+$(FLOW_STAMPS)/place: FORCE
+	$(call content_stamp,flow/scan_stitch.tcl flow/placed.tcl,)
+
+# NETLIST INTO THE FLOW
+# The flow SDC sources the functional one from its own folder, so the results
+# folder gets a line that sources it in place rather than a copy.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/netlist
+	@mkdir -p $(FLOW_RESULTS)
+	$(call stage_reset,1_synth)
+	$(ORFS) do-yosys > $(FLOW_DIR)/netlist.log 2>&1 || { tail -n 20 $(FLOW_DIR)/netlist.log; exit 1; }
+	echo "source $(abspath $(FLOW_SDC))" > $(FLOW_RESULTS)/1_2_yosys.sdc
+	@touch $@
+
+# FLOORPLAN
+$(FLOW_OBJECTS)/floorplan/floorplan.mk: $(FLOW_STAMPS)/netlist $(FLOW_STAMPS)/floorplan
+	python3 flow/floorplan.py --netlist $(FLOW_NETLIST) --lef $(CELL_LEFS) --out $(@D)
+	$(call stage_reset,2_1_floorplan)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OBJECTS)/floorplan/floorplan.mk \
+    $(FLOW_STAMPS)/tapcell $(FLOW_STAMPS)/pdn
+	@if [ $(FLOW_STAMPS)/tapcell -nt $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb ]; then \
+	    $(MAKE) --no-print-directory flow-reset FLOW_FROM=2_3_floorplan_tapcell; fi
+	@if [ $(FLOW_STAMPS)/pdn -nt $(FLOW_RESULTS)/2_4_floorplan_pdn.odb ]; then \
+	    $(MAKE) --no-print-directory flow-reset FLOW_FROM=2_4_floorplan_pdn; fi
+	$(ORFS_STAGE) floorplan
+
+# PLACEMENT
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place
+	@if [ $(FLOW_STAMPS)/place -nt $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb ]; then \
+	    $(MAKE) --no-print-directory flow-reset FLOW_FROM=3_1_place_gp_skip_io; fi
+	$(ORFS_STAGE) place
+
+$(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) &: $(FLOW_RESULTS)/3_place.odb
+	cp $(FLOW_RESULTS)/3_place.def $(PLACED_DEF)
+	cp $(FLOW_RESULTS)/3_place.v $(PLACED_NETLIST)
+	cp $(FLOW_RESULTS)/scan_chains.json $(SCAN_CHAINS)
+
+# PLACED REPORTS
+# Timed with the functional SDC, which holds scan_en low.
+PLACE_REPORTS := $(FLOW_DIR)/place_reports
+$(PLACE_REPORTS)/worst_slack.rpt: $(FLOW_RESULTS)/3_place.odb flow/place_report.tcl $(FUNC_SDC)
+	@mkdir -p $(@D)
+	REPORT_DB=$(FLOW_RESULTS)/3_place.odb REPORT_SDC=$(FUNC_SDC) REPORT_DIR=$(@D) \
+	REPORT_LIBS='$(SLOW_CELL_LIBS) $(MACRO_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(ROUTER_EXE) -exit -threads $(FLOW_CORES) flow/place_report.tcl > $(@D)/report.log 2>&1 \
+	    || { tail -n 20 $(@D)/report.log; exit 1; }
+	@cat $@
+
+# PICTURE AND BUMPS
+# OpenROAD draws the placed DEF, and ImageMagick cuts it down to a small PNG.
+$(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW_DIR)/placed_full.png \
+	PICTURE_LEFS='$(CELL_LEFS)' openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
+	magick $(FLOW_DIR)/placed_full.png -resize 800x -colors 16 -strip $@
+
+$(BUMPS_TOML): $(FLOW_RESULTS)/2_floorplan.odb
+	cp $(FLOW_RESULTS)/bumps.toml $@
+
+.PHONY: floorplan place place-report picture bumps flow-reset
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+place: $(PLACED_DEF) $(SCAN_CHAINS)
+
+place-report: $(PLACE_REPORTS)/worst_slack.rpt
+
+picture: $(PLACED_PICTURE)
+
+bumps: $(BUMPS_TOML)
+
+flow-reset:
+	$(call stage_reset,$(FLOW_FROM))
