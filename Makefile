@@ -1,0 +1,104 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+# DESIGN
+TOP := isq
+ENTRIES ?= 8
+THREADS ?= 4
+BUILD := build
+SIGNOFF_HOME := /opt/signoff
+SIGNOFF_CONFIG := signoff/isq.toml
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json lists no RTL files)
+endif
+
+# CELLS
+# Slow corner in the order LVT, RVT, SLVT. The macros have a typical view only.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_ORDER := L R SL
+SLOW_CELL_LIBS := $(foreach vt,$(VT_ORDER), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(LIB_DIR)/fakeram_32x46.lib $(LIB_DIR)/fakeregfile_32x46.lib
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(VT_ORDER),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+WIRE_RC := $(PLATFORM_DIR)/setRC.tcl
+
+# Every flop must have an SDFH scan twin, so DFFHQx4 (Q output), the negative-edge and
+# asynchronous flops and the latches are barred besides the platform's own list.
+CELL_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# SYNTHESIS
+# The behavioural clock gate of the RTL is replaced by the kit's ICG cell.
+CLOCK_GATE_RTL := rtl/isq_clock_gate.sv
+CLOCK_GATE_CELL := flow/cells/isq_clock_gate.v
+SYNTH_SOURCES := $(firstword $(RTL_FILES)) $(CLOCK_GATE_CELL) \
+    $(filter-out $(firstword $(RTL_FILES)) $(CLOCK_GATE_RTL),$(RTL_FILES))
+SYNTH_SDC := constraints/isq_func.sdc
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates. The stamp
+# holds the settings and a hash of each input, and is rewritten only when that text
+# differs, so a stage that depends on it sees a newer file only after a real change.
+# Use: $(call content_stamp,FILES,VARIABLE NAMES)
+define content_stamp
+@mkdir -p $(@D)
+@{ $(foreach name,$(2),printf '%s=%s\n' '$(name)' '$(strip $($(name)))';) sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# The flow comes first: the equivalence check takes its placed netlist.
+-include flow/flow.mk
+include tools/tools.mk
+include scripts/checks.mk
+
+# TARGETS
+.PHONY: synth equivalence ci signoff clean
+
+synth: $(SYNTH_NETLIST)
+
+equivalence: $(EQ_PASS)
+
+# CI: sign-off groups that need only the sources, the model tests, the flow through
+# global placement, equivalence of its netlist, the early sign-off run on the placed
+# layout and the floorplan and scan target check.
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci
+
+ci-layout:
+	python3 -m pytest -q tests
+	$(MAKE) place
+	$(MAKE) own-checks
+	$(MAKE) equivalence
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+# Full run outside CI: the layout to GDS and the hand-off views, equivalence of
+# the final netlist, then every sign-off check.
+signoff:
+	$(MAKE) final views
+	$(MAKE) equivalence EQ_NETLIST=$(FINAL_NETLIST)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) own-checks ir-margin CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQ_DIR) $(FLOW_DIR) $(BUILD)/signoff
