@@ -2,7 +2,7 @@ Chilaw-ISQ interface
 ====================
 
 The block ``isq`` renames four decoded uops a cycle, flags included, keeps them in
-four wakeup queues of ``ENTRIES`` entries (12 in this build), and issues the oldest
+four wakeup queues of ``ENTRIES`` entries (8 in this build), and issues the oldest
 ready uop of each queue on its own issue port. This note gives what is seen at the
 ports and registers, cycle by cycle, fully enough to verify the block from. Every
 port is registered at its edge and every output comes from a flop.

@@ -30,7 +30,8 @@ cut the loop.
    * - Resets
      - ``rst_n`` (core) and ``s_axi_aresetn`` (AXI4-Lite), active low
    * - Entries per queue
-     - ``ENTRIES`` = 12 (8 to 16 accepted)
+     - ``ENTRIES`` = 8 (8 to 16 accepted), the size whose placed instance count
+       comes nearest the estimate of 50,000
    * - Macros
      - 8 ``fakeregfile_32x46`` (payload), 4 ``fakeram_32x46`` (checkpoints)
 
@@ -146,7 +147,7 @@ becomes a one-hot mux, and we split the loop in roughly equal thirds.
      - Budget at SS (ns)
    * - Clock-to-output and setup of the loop flops (LVT scan flops)
      - 0.09
-   * - Select (age matrix over 12 entries)
+   * - Select (age matrix over 8 entries)
      - 0.30
    * - Tag mux and tag drive across four bands
      - 0.32
@@ -156,12 +157,12 @@ becomes a one-hot mux, and we split the loop in roughly equal thirds.
      - 0.035
 
 The loop flops are LVT, because an RVT scan flop takes about 0.13 ns of
-clock-to-output and setup. Each ALU tag bit drives 5 x 4 x ``ENTRIES`` comparator inputs (240
-at 12 entries), and each load tag bit 2 x 4 x ``ENTRIES`` (96). A tag line runs about
+clock-to-output and setup. Each ALU tag bit drives 5 x 4 x ``ENTRIES`` comparator inputs (160
+at 8 entries), and each load tag bit 2 x 4 x ``ENTRIES`` (64). A tag line runs about
 100 um along the spine and into every band, so it is buffered as a tree, as section
 5.4 of the same paper shows for long tag lines. An entry compares 24 tags a cycle (20
-against the ALU tags and 4 against the load tags), so the four queues hold 1,152
-8-bit comparators at 12 entries.
+against the ALU tags and 4 against the load tags), so the four queues hold 768
+8-bit comparators at 8 entries.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -2,7 +2,7 @@
 module isq
   import isq_pkg::*;
 #(
-  parameter int ENTRIES = 12
+  parameter int ENTRIES = 8
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,
