@@ -84,6 +84,7 @@ ci-function:
 
 ci-layout:
 	python3 -m pytest -q tests
+	bash tests/assertion/run_flag_assertion.sh
 	$(MAKE) place
 	$(MAKE) own-checks
 	$(MAKE) equivalence

@@ -30,7 +30,7 @@ First review
      - high
      - The map is written at the end of rename 1 with the group's last writers. A
        checkpoint holds the map as it stands just after its branch.
-     - test=groups, test=random (two seeds)
+     - test=depend, test=random (two seeds)
    * - R2
      - Reset mapped 19 distinct tags and filled the list with 224. One retired
        ``add`` that writes a register and all three flag groups freed four tags into
@@ -54,14 +54,15 @@ First review
      - ``uop_ready`` is registered and never depends on the offered group. The
        first fix renamed the part after a second branch one cycle later. S3 replaced
        that with renaming the whole group in one cycle.
-     - test=groups, sign-off port budgets
+     - test=latency (groups of two, three and four branches), sign-off port
+       budgets
    * - R5
      - The kit's single-port SRAM model ORs a write into the old word. A checkpoint
        slot reused after 32 branches read the OR of both snapshots, and March C-
        failed at its first read of zeros.
      - high
      - Both SRAMs have simulation models of our own.
-     - test=checkpoints (every slot reused and restored), test=axi (BIST), both
+     - test=checkpoints (every slot reused and restored), test=control (BIST), both
        also on the final netlist in sign-off's gate-level runs
    * - R6
      - A credit came back one cycle after select and its uop was written three
@@ -84,7 +85,8 @@ First review
      - high
      - The valid bit is on the free-running clock with a reset. Only data and the
        other control bits are gated.
-     - test=xbus, the four-state reset simulation
+     - test=control (single transfers with gaps), the four-state reset
+       simulation (scripts/reset_x_check.py)
    * - R9
      - A uop waited on a load miss while 40 younger branches were renamed and
        released. Branch 44 then mispredicted and, by checkpoint number alone, the
@@ -107,7 +109,7 @@ First review
      - medium
      - A start is taken only when no checkpoint is live and every stage is empty,
        with ``HOLD`` set. Otherwise it answers SLVERR.
-     - test=axi (start while busy, then while idle)
+     - test=control (start while busy, then while idle)
    * - R12
      - Eight 16.8 um payload macros stack to 134 um in a core of about 120 um.
        Pairs facing one way put pins against the other's back. Routed over one
@@ -133,7 +135,7 @@ First review
      - medium
      - The table is set from registered broadcasts, and dispatch compares against
        the broadcasts it would otherwise miss.
-     - placed timing report of the table's set path, test=latency, test=groups
+     - placed timing report of the table's set path, test=latency, test=depend
    * - R15
      - The size check allows 1.5 times ``cells``, which is twice the estimate, so
        three times the planned size would pass.
@@ -179,7 +181,7 @@ Second review
        in a buffer of flops and are written one a cycle, and rename stalls a
        following branch group while writes are pending. A recovery cannot name a
        pending snapshot, because a branch needs at least six cycles to issue.
-     - test=groups
+     - test=latency
    * - S4
      - ``uop_ready`` did not account for free checkpoints or free tags, so a group
        could be taken that rename could not finish.
@@ -195,4 +197,4 @@ Second review
      - The ``s_axi_aclk`` pin is sampled as data on ``clk``, and its phase enables
        the clock gate of the AXI4-Lite registers. The 450 MHz clock is generated at
        the gate output, so pin skew costs only data margin within the input budget.
-     - sign-off timing in ``func``, test=axi
+     - sign-off timing in ``func``, test=control
