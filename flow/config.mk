@@ -55,3 +55,35 @@ export PLACE_DENSITY = 0.60
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# flow/cts.tcl sets the clock wire estimate, and flow/post_cts.tcl reads the
+# constraints against the built tree (CLOCK_TREE_SDC) and repairs setup and hold at
+# both corners. The macros stay on the tree builder's own branches, which clock them
+# within the arrivals of the flops around them.
+export PRE_CTS_TCL = $(FLOW_SOURCE)/cts.tcl
+export POST_CTS_TCL = $(FLOW_SOURCE)/post_cts.tcl
+export CLOCK_TREE_SDC = $(FLOW_SDC)
+export SKIP_CTS_REPAIR_TIMING = 1
+# Leaf clusters of 24 flops within 40 um keep the leaf buffers among the array's
+# flops. Without a skew limit the builder spends skew on timing, while sign-off
+# holds the port registers close to their mean arrival.
+export CTS_ARGS = -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 25
+# Hold lost about 10 ps from the global routes to the extracted layout, so a margin
+# of 10 ps left the fast corner at +1 ps in sign-off. 20 ps costs 3% of cell area.
+export HOLD_SLACK_MARGIN = 20
+
+# ROUTING
+# Signals route on M2 to M7 (M1 holds the cell pins and rails) and the clock on M4
+# to M7, as the ROUTING LAYERS above set. M8 and M9 carry only the supply straps.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/global_route.tcl
+
+# FINISH
+# The final report extracts the routed layout and runs the flow's own drop analysis,
+# which needs a resistance on every strap layer (flow/final.tcl). flow/final_report.tcl
+# then times each corner on its own SPEF reading. The macros have no layout in the kit,
+# so the GDS merge leaves them empty.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SOURCE)/final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SOURCE)/final_report.tcl
+export GDS_ALLOW_EMPTY = fake.*

@@ -13,6 +13,12 @@ FUNC_SDC := constraints/isq_func.sdc
 FLOW_CORES ?= 6
 FLOW_SEED ?= 1
 
+# Libraries of the corners that the reports and views time. The macros have a
+# typical view only, which both corners take.
+FAST_CELL_LIBS := $(subst _SS_nldm_,_FF_nldm_,$(SLOW_CELL_LIBS))
+SLOW_LIBS := $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+FAST_LIBS := $(FAST_CELL_LIBS) $(MACRO_LIBS)
+
 PLACED_DEF := $(FLOW_DIR)/$(TOP)_placed.def
 PLACED_NETLIST := $(FLOW_DIR)/$(TOP)_placed.v
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.json
@@ -34,20 +40,32 @@ ORFS_STAGE = $(ORFS) -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FL
 # and every later one.
 STAGE_RESULTS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
     2_4_floorplan_pdn 2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
-    3_4_place_resized 3_5_place_dp 3_place
+    3_4_place_resized 3_5_place_dp 3_place 4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell \
+    5_route 6_1_fill 6_final
 define stage_reset
 @echo "rerunning from $(1)"
 @mkdir -p $(FLOW_RESULTS)
 @cd $(FLOW_RESULTS) && found=0 && for stage in $(STAGE_RESULTS); do \
     if [ $$stage = $(1) ]; then found=1; fi; \
-    if [ $$found = 1 ]; then rm -f $$stage.odb $$stage.sdc $$stage.def $$stage.v; fi; done
+    if [ $$found = 1 ]; then rm -f $$stage.odb $$stage.sdc $$stage.def $$stage.v $$stage.gds $$stage.spef; fi; done
 endef
 
-FLOW_SETTINGS := TOP FLOW_CORES FLOW_SEED FLOW_DONT_USE ROUTER_VERSION
+# The sections of flow/config.mk from CLOCK TREE on hold the settings of the stages
+# after placement, and each reruns only its own stage and those after it. Comments
+# and blank lines rerun nothing.
+config_section = $(shell awk '/^\# [A-Z][A-Z ]*$$/ {on = /^\# $(1)$$/} on && NF && !/^\#/' flow/config.mk \
+    | sha256sum | cut -c1-16)
+PLACE_CONFIG := $(shell awk '/^\# CLOCK TREE$$/ {exit} NF && !/^\#/' flow/config.mk | sha256sum | cut -c1-16)
+CTS_CONFIG := $(call config_section,CLOCK TREE)
+ROUTE_CONFIG := $(call config_section,ROUTING)
+FINAL_CONFIG := $(call config_section,FINISH)
+
+# The thread count is left out, so that a run with more threads reruns nothing.
+FLOW_SETTINGS := TOP FLOW_SEED FLOW_DONT_USE ROUTER_VERSION PLACE_CONFIG
 
 # STAGE STAMPS
 $(FLOW_STAMPS)/netlist: $(FLOW_NETLIST) FORCE
-	$(call content_stamp,$(FLOW_NETLIST) $(FLOW_SDC) $(FUNC_SDC) flow/config.mk,$(FLOW_SETTINGS))
+	$(call content_stamp,$(FLOW_NETLIST) $(FLOW_SDC) $(FUNC_SDC),$(FLOW_SETTINGS))
 
 $(FLOW_STAMPS)/floorplan: $(FLOW_STAMPS)/netlist FORCE
 	$(call content_stamp,flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl,)
@@ -95,6 +113,82 @@ $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) &: $(FLOW_RESULTS)/3_place.odb
 	cp $(FLOW_RESULTS)/3_place.v $(PLACED_NETLIST)
 	cp $(FLOW_RESULTS)/scan_chains.json $(SCAN_CHAINS)
 
+# CLOCK TREE
+# The stages after placement run the flow's do- steps, which check no dependencies:
+# the rules here decide when a stage is stale.
+$(FLOW_STAMPS)/cts: FORCE
+	$(call content_stamp,flow/cts.tcl flow/post_cts.tcl flow/hold_fix.tcl,CTS_CONFIG)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
+	$(call stage_reset,4_1_cts)
+	$(ORFS_STAGE) do-cts
+
+# ROUTING
+# Global routing is a stage of its own, so that overflow and timing can be judged
+# before the detailed route is paid for.
+$(FLOW_STAMPS)/route: FORCE
+	$(call content_stamp,flow/route.tcl flow/global_route.tcl flow/hold_fix.tcl,ROUTE_CONFIG)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
+	$(call stage_reset,5_1_grt)
+	$(ORFS_STAGE) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(call stage_reset,5_2_route)
+	$(ORFS_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINISH
+# The final report writes the DEF and the netlist, and the GDS is streamed from that DEF.
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+
+$(FLOW_STAMPS)/final: FORCE
+	$(call content_stamp,flow/final.tcl flow/final_report.tcl,FINAL_CONFIG)
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) &: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
+	$(call stage_reset,6_1_fill)
+	$(ORFS_STAGE) do-finish do-gds
+
+# CLOCK REPORT
+# Skew and insertion delay at the port registers of each clock, on the final layout
+# with its extracted parasitics at each corner.
+CLOCK_REPORT := $(FLOW_DIR)/clock_report.rpt
+$(CLOCK_REPORT): $(FINAL_DEF) flow/clock_report.tcl $(FUNC_SDC)
+	@REPORT_DB=$(FLOW_RESULTS)/6_final.odb REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	REPORT_SDC=$(FUNC_SDC) REPORT_OUT=$@.new REPORT_SLOW_LIBS='$(SLOW_LIBS)' \
+	REPORT_FAST_LIBS='$(FAST_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(ROUTER_EXE) -exit -threads $(FLOW_CORES) flow/clock_report.tcl > $(FLOW_DIR)/clock_report.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/clock_report.log; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# HAND-OFF VIEWS
+# GDS, DEF and netlist are the final ones. The LEF, SPEF and SDC come from one session,
+# and the Liberty of each corner from a session of its own with only that corner's
+# libraries loaded.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .def .v .lef .spef .sdc _slow.lib _fast.lib)
+
+$(HANDOFF_VIEWS) &: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) flow/views.tcl $(FUNC_SDC)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FINAL_DEF) $(HANDOFF_DIR)/$(TOP).def
+	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).v
+	VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) VIEW_CORNER= VIEW_SDC=$(FUNC_SDC) \
+	VIEW_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(ROUTER_EXE) -exit -threads $(FLOW_CORES) flow/views.tcl > $(HANDOFF_DIR)/logs/views.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/logs/views.log; exit 1; }
+	sed '/^set_driving_cell/d' $(HANDOFF_DIR)/$(TOP).sdc > $(HANDOFF_DIR)/logs/timing_model.sdc
+	for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs='$(SLOW_LIBS)'; else libs='$(FAST_LIBS)'; fi; \
+	    VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) VIEW_CORNER=$$corner \
+	    VIEW_SDC=$(HANDOFF_DIR)/logs/timing_model.sdc VIEW_LIBS="$$libs" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(ROUTER_EXE) -exit -threads $(FLOW_CORES) flow/views.tcl > $(HANDOFF_DIR)/logs/views_$$corner.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@ls -l $(HANDOFF_VIEWS)
+
 # PLACED REPORTS
 # Timed with the functional SDC, which holds scan_en low.
 PLACE_REPORTS := $(FLOW_DIR)/place_reports
@@ -114,10 +208,28 @@ $(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
 	    || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
 	magick $(FLOW_DIR)/placed_full.png -resize 800x -colors 16 -strip $@
 
+# The clock tree is drawn from the DEF that flow/post_cts.tcl writes, the routing
+# from the final DEF.
+CTS_PICTURE := runs/cts.png
+ROUTED_PICTURE := runs/routed.png
+
+$(CTS_PICTURE): $(FLOW_RESULTS)/4_cts.odb flow/clock_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/4_cts.def PICTURE_PNG=$(abspath $(FLOW_DIR))/cts_full.png \
+	PICTURE_LEFS='$(CELL_LEFS)' openroad -no_init -exit flow/clock_picture.tcl > $(FLOW_DIR)/cts_picture.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/cts_picture.log; exit 1; }
+	magick $(FLOW_DIR)/cts_full.png -resize 800x -colors 16 -strip $@
+
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_DIR)/routed_full.png \
+	PICTURE_LEFS='$(CELL_LEFS)' openroad -no_init -exit flow/route_picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/routed_picture.log; exit 1; }
+	magick $(FLOW_DIR)/routed_full.png -resize 800x -colors 16 -strip $@
+
 $(BUMPS_TOML): $(FLOW_RESULTS)/2_floorplan.odb
 	cp $(FLOW_RESULTS)/bumps.toml $@
 
-.PHONY: floorplan place place-report picture bumps flow-reset
+.PHONY: floorplan place place-report picture bumps flow-reset cts global-route route final \
+    clock-report views pictures
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 place: $(PLACED_DEF) $(SCAN_CHAINS)
@@ -126,7 +238,21 @@ place-report: $(PLACE_REPORTS)/worst_slack.rpt
 
 picture: $(PLACED_PICTURE)
 
+pictures: $(CTS_PICTURE) $(ROUTED_PICTURE)
+
 bumps: $(BUMPS_TOML)
 
 flow-reset:
 	$(call stage_reset,$(FLOW_FROM))
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+
+clock-report: $(CLOCK_REPORT)
+
+views: $(HANDOFF_VIEWS)
