@@ -80,7 +80,7 @@ ci:
 	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
 
 ci-layout:
 	python3 -m pytest -q tests
@@ -94,7 +94,7 @@ ci-layout:
 # Full run outside CI: the layout to GDS and the hand-off views, equivalence of
 # the final netlist, then every sign-off check.
 signoff:
-	$(MAKE) final views
+	$(MAKE) final views bumps
 	$(MAKE) equivalence EQ_NETLIST=$(FINAL_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \

@@ -35,3 +35,10 @@ set_input_delay {*}$tester -max 3000 $inputs
 set_input_delay {*}$tester -min 0 $inputs
 set_output_delay {*}$tester -max 3000 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
+
+# RESET PINS
+# rst_n and s_axi_aresetn stay asynchronous in shift, as in func. Every scan flop takes its scan
+# input here, so no reset path ends on a captured D pin. Their wires are bounded to one period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
+# Hold is meaningless on an asynchronous pin, and the D pins that it reaches are not captured in shift.
+set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]

@@ -39,12 +39,6 @@ from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "s_axi_aresetn"]
-modes = ["shift"]
-reason = "in test mode the reset pins bypass their synchronizers, so that the tester drives reset directly"
-
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"

@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at the slow corner in ``func``
+unless the record says otherwise; a dash means the run did not reach or read that
+figure. The record of each run, with its cause and fix, is the file of its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - place_1 (``ENTRIES`` = 12)
+     - detailed placement
+     - +51.3
+     - 0
+     - +20.7
+     - 0 (estimate)
+     - -
+     - 8,427
+   * - place_1, queue bands
+     - global routing estimate
+     - -99.2
+     - -
+     - -
+     - 19,363
+     - -
+     - -
+   * - cell_count (8, 12, 16 entries)
+     - detailed placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8,200 to 10,427 (synthesis, macros included)
+   * - route_1 (``ENTRIES`` = 12)
+     - global routing
+     - +28.9
+     - 0
+     - +1.3
+     - 0
+     - -
+     - 11,372
+   * - route_2 (``ENTRIES`` = 8, hold margin 10 ps)
+     - GDS
+     - +43.9
+     - 0
+     - +7.2 (fast +0.1)
+     - 0
+     - 0 router violations
+     - 8,965
+   * - route_3 (hold margin 20 ps)
+     - GDS, sign-off timing
+     - +64.5 (sign-off)
+     - 0
+     - +34.5 (fast +13.0)
+     - 0
+     - 0 router violations
+     - 9,223
+   * - signoff_1
+     - whole sign-off
+     - +64.5
+     - 0
+     - -33.7 (shift, reset pins)
+     - 0
+     - pass (stock rules only)
+     - 9,146
+
+The cell area of route_3 is the flow's figure; signoff_1 counts cells without
+taps, fill and decap.
