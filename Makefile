@@ -76,16 +76,23 @@ equivalence: $(EQ_PASS)
 # CI: sign-off groups that need only the sources, the model tests, the flow through
 # global placement, equivalence of its netlist, the early sign-off run on the placed
 # layout and the floorplan and scan target check.
+# The function checks run beside the layout steps. The flow's own make is not
+# given a job server, because its stages are not written for parallel make.
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	@mkdir -p $(BUILD)
+	$(MAKE) ci-function > $(BUILD)/ci-function.log 2>&1 & function_job=$$!; \
+	layout=0; $(MAKE) ci-layout || layout=1; \
+	function=0; wait $$function_job || function=1; \
+	cat $(BUILD)/ci-function.log; \
+	exit $$((layout + function))
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
 
 ci-layout:
+	$(MAKE) place
 	python3 -m pytest -q tests
 	bash tests/assertion/run_flag_assertion.sh
-	$(MAKE) place
 	$(MAKE) own-checks
 	$(MAKE) equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)

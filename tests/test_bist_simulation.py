@@ -30,9 +30,10 @@ def test_stuck_bit_fails_on_rtl(tmp_path):
         in output, output
 
 
-@pytest.mark.skipif(not PLACED_NETLIST.is_file(), reason="no placed netlist; make place writes it")
+# Runs after make place in CI. Without the placed netlist the test fails rather than skips.
 @pytest.mark.parametrize("models, verdict", [(None, 0), (STUCK_CHECKPOINT, 1)])
 def test_placed_netlist(tmp_path, models, verdict):
+    assert PLACED_NETLIST.is_file(), "no placed netlist; make place writes it"
     code, output = run_check(tmp_path, PLACED_NETLIST, *(["--sram-models", *models] if models else []))
     assert code == verdict, output
 
