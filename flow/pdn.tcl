@@ -6,28 +6,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STRAP SIZES
 # The bumps feed M9 at a 50 um pitch, alternating VDD and VSS, so each rail's
-# bumps stand 71 um apart and each carries about 15 mA at the virus estimate of
-# 50 mW (71 mA a rail). M8 and M9 straps of 1.6 um at a 6.0 um pitch give each
-# rail 27% of both layers. flow/sheet_drop.py takes them as a sheet of 0.4 ohm
-# a square, M8 carrying east-west and M9 north-south, with the pads held and the
-# macros' own power on top of a uniform load. It gives 7.2 mV on VDD and 6.6 mV
-# on VSS, inside the 10 mV that M8 and M9 are given (7.7 mV at a 6.4 um pitch,
-# exactly a quarter).
+# bumps stand 71 um apart. M8 and M9 carry no signals, so each rail takes 2.0 um
+# straps at a 4.8 um pitch, 42% of both layers (2.0 um is the widest strap the
+# layers allow). The first grid gave each rail 27% of M8 and M9 and M7 straps
+# every 10.8 um, and sign-off measured 33.5 mV of drop on the virus workload at
+# the payload SRAMs (runs/ir_1.rst). The wider straps and M7 every 5.4 um took it
+# to 21 mV.
 #
-# Below M8 the current runs only a few microns to the next via stack. At the
-# average load of 3.1 uA/um2 we sum the drop along half a pitch of each layer:
-# M1 and M2 rails to the M5 straps every 10.8 um (0.3 mV), M5 to M6 every 5.4 um
-# (0.5 mV), M6 to M7 every 10.8 um (0.3 mV) and M7 to M8 every 6.0 um (0.1 mV),
-# 1.2 mV in all, which leaves room for twice that under the tag lines within the
-# 3 mV given to them. The straps take about 3% of M5, 13% of M6 and 11% of M7.
+# Below M8 the current runs only a few microns to the next via stack: M1 and M2
+# rails to the M5 straps every 10.8 um, M5 to M6 every 5.4 um, M6 to M7 every
+# 5.4 um and M7 to M8 every 4.8 um. The straps take about 3% of M5, 11% of M6 and
+# 20% of M7, the top signal layer.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 1.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 4.8 -offset 1.2
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.4 -pitch 4.8 -offset 1.2
 
 # VIAS
 # The stock via arrays break the cut spacing of V6 and V8, so those two connections
