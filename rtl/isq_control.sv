@@ -152,6 +152,8 @@ module isq_control
     .fail_mask           (bist_fail_mask)
   );
 
-  assign hold_ready = hold | bist_busy;
+  // A write that starts BIST may clear HOLD in the same edge, one cycle before busy rises. The start
+  // request covers that cycle, so uop_ready never rises between them.
+  assign hold_ready = hold | start_request | bist_busy;
 
 endmodule
