@@ -164,7 +164,8 @@ Ports
      - in
      - south
      - Test mode. The synchronized resets are bypassed by ``rst_n`` and
-       ``s_axi_aresetn`` so that the tester controls them.
+       ``s_axi_aresetn`` so that the tester controls them. Each reset pin then
+       acts at the next edge of its clock, without the two synchronizer stages.
    * - ``scan_in``
      - 16
      - in
@@ -475,6 +476,10 @@ Requests that meet
 Registers
 ---------
 
+The AXI4-Lite slave holds one write address, one write data word and one read
+address. Once the write address or data has been taken, ``s_axi_awready`` or
+``s_axi_wready`` stays low until both have been taken and the write has started.
+
 The AXI4-Lite slave decodes a 12-bit byte address. Registers are 32 bits wide. An
 unmapped address answers DECERR. A write to a read-only register answers SLVERR
 and changes nothing. While the core is in reset, an access to a core register
@@ -553,12 +558,22 @@ answers SLVERR. ``wstrb`` selects the bytes written.
 The core is idle when no checkpoint is live and the input and rename stages, the
 dispatch buffers, the queues and the payload and issue stages are empty.
 
+An issue is counted at the end of the cycle in which ``issue_valid`` is high, and a
+stall cycle one cycle later. A write of 1 to ``COUNTER_CLEAR`` clears the counters
+at the end of the cycle in which ``s_axi_bvalid`` rises for the write, in place of
+counting there. The issues up to that cycle and the stall cycles up to the one
+before it are lost, and every later event is counted.
+
 Memory BIST
 ~~~~~~~~~~~
 
-BIST runs March C- over all twelve macros at once, through their wrappers, and
-takes about 10 x 32 cycles. ``BIST_STATUS.busy`` is set from the start until the
-run ends, and ``done`` is then set with ``fail`` and the failing macros.
-``uop_ready`` stays low while BIST runs. The macros' contents are undefined
+BIST runs March C- over all twelve macros at once, through their wrappers, with
+one access a cycle, so 10 x 32 = 320 accesses over the 32 addresses.
+``BIST_STATUS.busy`` is set in the cycle after the one in which ``s_axi_bvalid``
+rises for the START write, and stays set for exactly 323 cycles. These are the
+320 accesses, one cycle for the access register and two for the last read to be
+compared. ``done`` is then set with ``fail`` and the failing macros.
+``uop_ready`` stays low while BIST runs. With ``HOLD`` clear, it rises in the
+cycle after ``busy`` falls. The macros' contents are undefined
 afterwards, which is harmless because no checkpoint is live and every queue is
 empty.
