@@ -308,19 +308,21 @@ its width.
 
    * - Figure
      - Planning estimate
-     - From the first synthesis
+     - From synthesis at ``ENTRIES`` = 8
    * - Cell area (um2)
      - 8,500
-     - *to be filled*
+     - 7,293
    * - Core area (um2)
      - 20,400
-     - *to be filled*
+     - 17,848
    * - Core width x height (um)
      - 175 x 117
-     - *to be filled*
+     - 163.62 x 109.08
    * - Die width x height (um)
      - core plus the kit's margin
-     - *to be filled*
+     - 166.86 x 111.24 (18,562 um2)
+
+The outline in the last column is fixed at RTL freeze.
 
 The size limit in the sign-off configuration (``cells`` = 100,000) is twice the
 50,000 target, because synthesis settings alone move the count by half. The real size
@@ -463,7 +465,7 @@ Chains stay within one clock domain, so the AXI4-Lite flops form one chain of th
 own, and no chain ends on a synchronizer's first stage. ``SDFHx1`` has only an
 inverted output, so data inverts along a chain.
 
-We expect about 9,000 flops. With one short AXI4-Lite chain (about 200 flops), the
+We planned for about 9,000 flops. With one short AXI4-Lite chain (about 200 flops), the
 other 15 chains hold about (9,000 - 200) / 15 = 587 flops each. The longest chain
 sets the shift time, about 590 cycles or 5.9 us per pattern at 100 MHz, load and
 unload overlapped.
@@ -476,16 +478,16 @@ unload overlapped.
      - From the stitch
    * - Scan flops
      - 9,000
-     - *to be filled*
+     - 9,684
    * - AXI4-Lite chain
      - 200
-     - *to be filled*
+     - 126
    * - Longest core chain
      - 590
-     - *to be filled*
+     - 638
    * - Shift time per pattern (us)
      - 5.9
-     - *to be filled*
+     - 6.38
 
 A scan-shift simulation flushes every chain on the final netlist, and a BIST
 simulation runs on it too.
