@@ -73,5 +73,22 @@ figure. The record of each run, with its cause and fix, is the file of its name.
      - pass (stock rules only)
      - 9,146
 
-The cell area of route_3 is the flow's figure; signoff_1 counts cells without
+   * - ir_1 (second grid)
+     - sign-off power and drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - signoff_2
+     - whole sign-off
+     - +114.7
+     - 0
+     - +11.1 (FF)
+     - 0
+     - pass (stock rules only)
+     - 9,191
+
+The drop of ir_1 fell from 33.5 to 21.2 mV with the second grid. The cell area of route_3 is the flow's figure; signoff_1 counts cells without
 taps, fill and decap.

@@ -16,52 +16,66 @@ at the east edge.
 
 ## Targets and results
 
-Figures are from commit 2aa3909 and its layout (`make final` of commit fd6d722),
-taken from the runs named. The block is **not signed off**: the last whole sign-off
-run ended in SIGNOFF FAIL, and the open items are listed below. Power and IR figures
-rest on typical-only SRAM views and are estimates.
+Figures are from the whole sign-off run signoff_2 at commit 4a882c4 and its layout,
+unless the row names another run. Power and IR figures rest on typical-only SRAM
+views and are estimates. The block is **not signed off**: signoff_2 passed every
+check but the static IR drop (runs/signoff_2.rst, signoff/pending). The RTL was
+frozen after one later fix (uop_ready during a BIST start); its layout has passed our
+own checks and a partial sign-off run, not yet a whole one.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +64.5 ps (func, SS) | signoff_1 |
-| Hold, func | SS and FF | +34.5 ps (SS), +13.0 ps (FF) | signoff_1 |
-| Timing, shift | 100 MHz | setup +3.7 ns; hold -33.7 ps at the two reset pins, fixed in the constraints since | signoff_1 |
+| Core clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV | setup slack +114.7 ps (func, SS), TNS 0 | signoff_2 |
+| Hold | SS and FF, both modes | func +31.4 ps (SS), +11.1 ps (FF); shift +12.3 ps (FF) | signoff_2 |
 | Dependent single-cycle uops issue back-to-back | gap of 1 cycle | 1 | bench test=latency |
 | Uop input to issue output | at most 7 cycles | 6 | bench test=latency |
 | Issue rate under the power virus | at least 3.95 a cycle | 4.00 | bench test=workload |
-| Port budgets (uops 500 ps, load tags 610, retire, recovery and crossing bus 445, issue 555, AXI4-Lite 35%) | held by the SDC | sdc and constrained checks pass | signoff_1 |
-| SLVT share | under 32% of cells | 1.9% | scripts/cell_counts.py on the final layout |
-| Placed instances | about 50,000 | 56,544 at placement (64,392 after clock tree and hold repair), with `ENTRIES` = 8 | runs/cell_count.rst, scripts/cell_counts.py |
+| Port budgets (uops 500 ps, load tags 610, retire, recovery and crossing bus 445, issue 555, AXI4-Lite 35%) | held by the SDC | sdc, constrained and slack pass | signoff_2 |
+| SLVT share | under 32% of cells | 2.2% | scripts/cell_counts.py on the signoff_2 layout |
+| Static IR drop at the virus power | 15.2 mV (19 mV at 1.25 times) | 20.6 mV VDD, 21.2 mV VSS: **open** | signoff_2, runs/ir_1.rst |
+| Placed instances | about 50,000 | 56,544 at placement with `ENTRIES` = 8, the nearest size; 64,747 in the final layout, taps, fill and decap aside | runs/cell_count.rst, CI |
 | Outline | 3:2 at 47% starting utilization | die 166.86 x 111.24 um, core 163.62 x 109.08 um | make place |
-| Static IR drop | 15.2 mV at the virus power (19 mV at 1.25 times) | not measured yet | signoff_1 (sources stale) |
-| Power on the virus workload | estimate | 95.6 mW at TT, of which 50 mW in the macros | signoff_1 |
-| DRC, LVS, routing | no violation beyond a stock block's | pass | signoff_1 |
-| Coverage, lines and branches | 90% | 100%, 99.6% | signoff_1 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 80.0% | signoff_1 |
+| Power on the virus workload | estimate | 95.8 mW at TT, about 50 mW of it in the SRAMs | signoff_2 |
+| DRC, LVS, routing, antennas | no violation beyond a stock block's | pass (antennas: no rules in the kit) | signoff_2 |
+| Coverage, lines and branches | 90% | 100%, 99.6% | signoff_2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 80.0% (six survivors); 49 of 50 after the bench was sharpened, one survivor | signoff_2; mutation run on the bench of commit 9c0dea6 |
 
 ## Status
+
+RTL freeze is declared: the RTL is frozen at this commit, and the outline with it
+(die 166.86 x 111.24 um, 18,562 um2, from synthesis at 47% in 3:2). A later RTL
+change needs a reason from a report, a review or a failing test.
 
 Done:
 
 - Specification (doc/interface.rst, doc/plan.rst), design review table
   (doc/design_review.rst) and integration notes (doc/integration.rst).
-- Reference model (model/), the self-checking testbench (tb/isq_tb.sv) with ten
+- Reference model (model/) and the self-checking testbench (tb/isq_tb.sv) with ten
   runs, all passing on the RTL and on both netlists.
 - RTL of the whole block at full size, `ENTRIES` = 8.
-- Synthesis, floorplan, power grid, scan insertion and stitching (16 chains),
+- Synthesis, floorplan, power grid up to M9, scan insertion and 16 stitched chains,
   placement, clock tree, routing, GDS and hand-off views.
+- A whole sign-off run in both modes (signoff_2), with its figures recorded in
+  runs/signoff.csv.
 - Our own checks on the final netlist: scan shift through every chain, BIST, the
-  four-state reset check and the cell counts all pass.
+  four-state reset check and the cell counts pass. The IR margin at 1.25 times the
+  virus power fails with the IR drop.
 
-Open:
+Open (signoff/pending):
 
-- Whole sign-off: the failures of signoff_1 (crossings entry, shift hold at the
-  reset pins, stale bump sources, no recorded figures) are fixed in the
-  configuration and constraints, and a new whole run has not yet passed.
-- Static IR drop has not been measured on the current die.
-- Surviving mutants need sharper bench checks (runs/signoff_1.rst lists them).
+- Static IR drop: 20.6 and 21.2 mV against 15.2 mV, at the payload SRAMs, after two
+  grids. The sign-off adds the specification's macro power to the macros' own
+  Liberty power, so each payload SRAM draws 5.0 mW where the specification takes
+  2.0 mW (runs/ir_1.rst).
+- The layout of the last RTL fix has had no whole sign-off run.
 - The placed instance count stays above the estimate of 50,000 at the smallest
   queue size (runs/cell_count.rst).
+- One mutant survives, an extra payload read during BIST writes, which no port
+  shows.
+- Known weaknesses: some RTL assertions fire in the first two cycles of an RTL
+  simulation that starts from random values, before reset acts; two array reads in
+  the free list and the ready table can leave their range only from states that
+  legal operation does not reach.
 
 ## Using it
 
