@@ -90,5 +90,14 @@ figure. The record of each run, with its cause and fix, is the file of its name.
      - pass (stock rules only)
      - 9,191
 
+   * - rtlfix_1 (BIST hold fix)
+     - GDS, partial sign-off
+     - +97.0
+     - 0
+     - +14.5
+     - 0
+     - not run
+     - -
+
 The drop of ir_1 fell from 33.5 to 21.2 mV with the second grid. The cell area of route_3 is the flow's figure; signoff_1 counts cells without
 taps, fill and decap.

@@ -21,7 +21,7 @@ unless the row names another run. Power and IR figures rest on typical-only SRAM
 views and are estimates. The block is **not signed off**: signoff_2 passed every
 check but the static IR drop (runs/signoff_2.rst, signoff/pending). The RTL was
 frozen after one later fix (uop_ready during a BIST start); its layout has passed our
-own checks and a partial sign-off run, not yet a whole one.
+own checks and a partial sign-off run (runs/rtlfix_1.rst), not yet a whole one.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
