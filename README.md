@@ -33,12 +33,12 @@ own checks and a partial sign-off run (runs/rtlfix_1.rst), not yet a whole one.
 | Port budgets (uops 500 ps, load tags 610, retire, recovery and crossing bus 445, issue 555, AXI4-Lite 35%) | held by the SDC | sdc, constrained and slack pass | signoff_2 |
 | SLVT share | under 32% of cells | 2.2% | scripts/cell_counts.py on the signoff_2 layout |
 | Static IR drop at the virus power | 15.2 mV (19 mV at 1.25 times) | 20.6 mV VDD, 21.2 mV VSS: **open** | signoff_2, runs/ir_1.rst |
-| Placed instances | about 50,000 | 56,544 at placement with `ENTRIES` = 8, the nearest size; 64,747 in the final layout, taps, fill and decap aside | runs/cell_count.rst, CI |
+| Placed instances | about 50,000 | 56,319 at placement with `ENTRIES` = 8, the nearest size (CI of commit f4c10ad); 64,747 in the signoff_2 layout, taps, fill and decap aside | runs/cell_count.rst, scripts/cell_counts.py |
 | Outline | 3:2 at 47% starting utilization | die 166.86 x 111.24 um, core 163.62 x 109.08 um | make place |
 | Power on the virus workload | estimate | 95.8 mW at TT, about 50 mW of it in the SRAMs | signoff_2 |
 | DRC, LVS, routing, antennas | no violation beyond a stock block's | pass (antennas: no rules in the kit) | signoff_2 |
 | Coverage, lines and branches | 90% | 100%, 99.6% | signoff_2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 80.0% (six survivors); 49 of 50 after the bench was sharpened, one survivor | signoff_2; mutation run on the bench of commit 9c0dea6 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 80.0% with six survivors in signoff_2; one survivor with the sharpened bench | signoff_2; CI of commit f4c10ad |
 
 ## Status
 
