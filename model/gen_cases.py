@@ -39,6 +39,9 @@ class Program:
         self.wrong = None              # index of the open recovery while on its wrong path
         self.wrong_branches = []       # wrong-path branch uids of the open recovery
         self.config = {"retire_ports": 4, "window_start": 0, "window_end": 0, "xbus": 0}
+        self.retire_pool = None        # freed tags held back and retired in a random order
+        self.retire_pool_size = 0
+        self.retire_rng = random.Random(seed + 1)
 
     # UOP HELPERS
     def tag_imm(self, uid):
@@ -91,7 +94,7 @@ class Program:
                 if uop.branch:
                     self.wrong_branches.append(renamed.uid)
                 continue
-            freed = self.model.commit(renamed)
+            freed = self.retired_tags(self.model.commit(renamed))
             record["freed"] = freed
             self.model.retire(freed)
             if uop.branch:
@@ -100,6 +103,22 @@ class Program:
                 elif record["release_delay"] != RELEASE_AT_RECOVERY:
                     self.model.release(renamed.issue.ckpt)
         return uids
+
+    # RETIRE ORDER
+    # A retired tag may come back later than the commit that frees it. Drawing each retired tag at
+    # random from a pool of held tags scrambles the free list, so consecutive pops are unrelated.
+    def scramble_retires(self, pool_size):
+        self.retire_pool = []
+        self.retire_pool_size = pool_size
+
+    def retired_tags(self, freed):
+        if self.retire_pool is None:
+            return freed
+        self.retire_pool.extend(freed)
+        retired = []
+        while len(self.retire_pool) > self.retire_pool_size:
+            retired.append(self.retire_pool.pop(self.retire_rng.randrange(len(self.retire_pool))))
+        return retired
 
     def open_recovery(self, renamed, settings):
         record = self.records[renamed.uid]
@@ -485,18 +504,22 @@ def random_program(seed):
     return program
 
 
-def workload_program(groups=3200):
+def workload_program(groups=3200, pool=96):
     program = Program("workload", 61)
     p = program
-    loads0 = [0, 1, 3, 4, 5, 6, 7]
-    loads1 = [8, 9, 10, 11, 12, 13, 14, 15]
+    p.scramble_retires(pool)
+    # Two loads, the ALU chain on register 2 and a branch chain on register 7 (a call) in every
+    # group. Each load result is read six groups after it is written.
+    loads = [0, 1, 3, 4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 15]
     # the first group blocks every chain until the queues are full
     p.group([p.load(2)], [{"load_delay": 90}])
     for g in range(groups):
-        uops = [p.load(loads0[g % 7], 2, loads1[(g + 1) % 8], 7),
-                p.load(loads1[g % 8], 2, loads0[(g + 1) % 7], 7),
-                p.alu(2, 2, loads1[(g + 1) % 8], 7, 7),
-                p.branch(7, loads0[(g + 1) % 7], 2)]
+        written = [loads[(2 * g + k) % len(loads)] for k in range(2)]
+        older = [loads[(2 * g + 2 + k) % len(loads)] for k in range(2)]
+        uops = [p.load(written[0], 2, older[1], 7),
+                p.load(written[1], 2, older[0], 7),
+                p.alu(2, 2, older[1], 7, 7),
+                p.branch(7, 7, 2, dst=7)]
         p.group(uops, [{"load_delay": 1}, {"load_delay": 1}, None, {"release_delay": 2}])
     p.config["window_start"] = 100
     p.config["window_end"] = groups - 40

@@ -14,8 +14,9 @@ export SIM_RUN
 scan-shift:
 	python3 scripts/scan_shift.py $(CHECK_NETLIST) --chains $(CHECK_CHAINS)
 
+# On the RTL unless a netlist is named on the command line, as make signoff does.
 reset-x-check:
-	python3 scripts/reset_x_check.py
+	python3 scripts/reset_x_check.py $(if $(filter command line environment,$(origin CHECK_NETLIST)),--netlist $(CHECK_NETLIST))
 
 bist-simulation:
 	python3 scripts/bist_simulation.py $(CHECK_NETLIST)
@@ -28,3 +29,10 @@ ir-margin:
 	python3 scripts/ir_margin.py $(CHECK_REPORT)
 
 own-checks: scan-shift reset-x-check bist-simulation cell-counts
+
+# The workload run as the power virus: queues, issues, load wakeups, checkpoint writes and toggles.
+.PHONY: virus-figures
+virus-figures:
+	python3 scripts/virus_figures.py $(CHECK_NETLIST)
+
+own-checks: virus-figures

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import re
 import sys
 from pathlib import Path
@@ -26,7 +27,9 @@ def main():
         work = Path(args.work).resolve()
         work.mkdir(parents=True, exist_ok=True)
         if args.netlist:
-            design, source_text = cell_models(work) + [require(args.netlist, "netlist")], args.netlist
+            netlist = require(args.netlist, "netlist")
+            digest = hashlib.sha256(netlist.read_bytes()).hexdigest()[:12]
+            design, source_text = cell_models(work) + [netlist], f"the netlist {args.netlist} (sha256 {digest})"
         elif args.files:
             design, source_text = [require(path, "design file") for path in args.files], " ".join(args.files)
         else:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -9,6 +10,8 @@ from simulation import CannotRun, PLACED_NETLIST, ROOT, SRAM_MODELS, cell_models
 
 CHAIN_COUNT = 16
 SHIFT_PERIOD_NS = 10.0
+# A rising and a falling edge, each between two equal bits, ahead of the random part
+LEAD_IN = "001100"
 
 
 def read_chains(path, count):
@@ -47,23 +50,27 @@ def main():
     parser.add_argument("--chains", default=str(ROOT / "build" / "flow" / "scan_chains.json"))
     parser.add_argument("--count", type=int, default=CHAIN_COUNT, help="chains that the design must have")
     parser.add_argument("--pattern", type=int, default=256, help="bits compared after the longest chain fills")
+    parser.add_argument("--lead-in", default=LEAD_IN, help="fixed bits shifted into every chain first")
     parser.add_argument("--work", default=str(ROOT / "build" / "ownchecks" / "scan_shift"))
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
     args = parser.parse_args()
 
     try:
+        if not re.fullmatch(r"[01]+", args.lead_in):
+            raise CannotRun(f"lead-in {args.lead_in!r} is not a string of 0 and 1")
         netlist = require(args.netlist, "netlist")
         chains = read_chains(args.chains, args.count)
         work = Path(args.work).resolve()
         work.mkdir(parents=True, exist_ok=True)
         files = cell_models(work) + SRAM_MODELS + [netlist, ROOT / "tb" / "netlist" / "isq_scan_shift_tb.sv"]
-        plusargs = [f"+period_ns={SHIFT_PERIOD_NS}", f"+pattern={args.pattern}"]
+        plusargs = [f"+period_ns={SHIFT_PERIOD_NS}", f"+pattern={args.pattern}", f"+lead_in={args.lead_in}"]
         for index, chain in sorted(chains.items()):
             plusargs += [f"+length{index}={chain['length']}", f"+invert{index}={chain['invert']}"]
         log, code = simulate(work, files, "isq_scan_shift_tb", plusargs, args.timeout)
         results = {int(m.group(1)): m.groupdict() for m in re.finditer(
             r"^SCAN chain (\d+) length (?P<length>\d+) invert (?P<invert>\d) compared (?P<compared>\d+) "
-            r"wrong (?P<wrong>\d+) first_wrong (?P<first>-?\d+)$", log, re.M)}
+            r"wrong (?P<wrong>\d+) first_wrong (?P<first>-?\d+) rising (?P<rising>\d+) falling (?P<falling>\d+)$",
+            log, re.M)}
         verdict = re.search(r"^SCAN (PASS|FAIL) (\d+) cycles", log, re.M)
         if code != 0 or not verdict:
             tail = " | ".join(log.strip().splitlines()[-3:])
@@ -73,8 +80,10 @@ def main():
         print("SCAN SHIFT FAIL")
         return 2
 
-    print(f"netlist {netlist}")
-    print(f"chains  {Path(args.chains).resolve()}, shifted at {SHIFT_PERIOD_NS:g} ns with scan_en and test_mode high")
+    print(f"netlist {args.netlist} (sha256 {hashlib.sha256(netlist.read_bytes()).hexdigest()[:12]})")
+    print(f"chains  {args.chains}, shifted at {SHIFT_PERIOD_NS:g} ns with scan_en and test_mode high")
+    print(f"pattern lead-in {args.lead_in} on every chain, then a 16-bit LFSR of its own per chain, "
+          f"{args.pattern} bits compared after the longest chain fills")
     passed = report(len(chains) == args.count, "chains",
                     f"{len(chains)} chains in the list, {args.count} expected"
                     f"{'' if len(chains) == args.count else ': missing ' + ', '.join(str(i) for i in range(args.count) if i not in chains)}")
@@ -84,11 +93,16 @@ def main():
             passed &= report(False, f"chain {index}", "the simulation gave no result")
             continue
         wrong = int(result["wrong"])
+        rising, falling = int(result["rising"]), int(result["falling"])
         text = (f"{chain['length']} stages, output {'inverted' if chain['invert'] else 'true'}, "
                 f"{result['compared']} bits compared at scan_out[{index}], {wrong} wrong")
         if wrong:
             text += f", the first in cycle {result['first']}"
-        good = wrong == 0 and int(result["compared"]) >= args.pattern and int(result["length"]) == chain["length"]
+        text += f", {rising} rising and {falling} falling"
+        if not rising or not falling:
+            text += f" (no {'rising' if not rising else 'falling'} transition passed the chain)"
+        good = (wrong == 0 and int(result["compared"]) >= args.pattern and int(result["length"]) == chain["length"]
+                and rising > 0 and falling > 0)
         passed &= report(good, f"chain {index}", text)
     longest = max(chain["length"] for chain in chains.values())
     print(f"longest chain {longest} stages, {longest * SHIFT_PERIOD_NS / 1000:.2f} us a pattern at "

@@ -79,6 +79,23 @@ def cell_models(work):
     return files + [derived]
 
 
+# NETLIST INSTANCES
+# Flat netlists keep the RTL hierarchy in escaped instance names. A testbench reaches a pin of one
+# by a name that ends in a space, such as dut.\u_xbus.valid$_DFF_P_ .QN.
+INSTANCE = re.compile(r"^\s*(\w+)\s+\\(\S+)\s+\(", re.M)
+
+
+def escaped_instances(text):
+    """(cell, name, pin text) of every instance with an escaped name."""
+    for match in INSTANCE.finditer(text):
+        end = text.find(");", match.end())
+        yield match.group(1), match.group(2), text[match.end():end]
+
+
+def escaped_path(scope, name):
+    return f"{scope}.\\{name} "
+
+
 def design_files():
     design = json.loads(require(ROOT / "design.json", "design.json").read_text())
     return [require(ROOT / name, "RTL file") for name in design["files"]]

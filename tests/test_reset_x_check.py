@@ -45,6 +45,14 @@ def test_unknown_output_fails(tmp_path, defect, item, words):
     assert output.splitlines()[-1] == "RESET X CHECK FAIL"
 
 
+# The same stubs read as a netlist, with the kit's cell models beside them.
+@pytest.mark.parametrize("defect, verdict", [(None, 0), ("late_issue", 1)])
+def test_netlist_option(tmp_path, defect, verdict):
+    code, output = run_check(tmp_path / "work", "--netlist", make_design.write_case(tmp_path, defect))
+    assert code == verdict, output
+    assert output.splitlines()[0].startswith(f"design  the netlist {tmp_path}"), output
+
+
 def test_missing_design_file_cannot_run(tmp_path):
     code, output = run_check(tmp_path, "--files", tmp_path / "absent.sv")
     assert code == 2, output

@@ -1,3 +1,4 @@
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -11,10 +12,10 @@ sys.path.insert(0, str(CASES))
 import make_netlist  # noqa: E402
 
 
-def run_check(folder, netlist=None):
+def run_check(folder, netlist=None, pattern=40, extra=()):
     command = [sys.executable, str(ROOT / "scripts" / "scan_shift.py"), str(netlist or folder / "isq.v"),
-               "--chains", str(folder / "scan_chains.json"), "--pattern", "40", "--work", str(folder / "work"),
-               "--timeout", "300"]
+               "--chains", str(folder / "scan_chains.json"), "--pattern", str(pattern), "--work", str(folder / "work"),
+               "--timeout", "300", *extra]
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     return result.returncode, result.stdout
 
@@ -28,6 +29,24 @@ def test_good_chains_pass(tmp_path):
     assert code == 0, output
     assert output.splitlines()[-1] == "SCAN SHIFT PASS"
     assert len([line for line in output.splitlines() if line.startswith("PASS  chain ")]) == 16, output
+    assert "pattern lead-in 001100 on every chain" in output, output
+    assert all(re.search(r", [1-9]\d* rising and [1-9]\d* falling$", line)
+               for line in output.splitlines() if line.startswith("PASS  chain ")), output
+
+
+# Every compared bit comes from a lead-in of zeros, so no transition reaches any scan output.
+def test_stream_without_transitions_fails(tmp_path):
+    code, output = run_check(make_netlist.write_case(tmp_path), pattern=4, extra=["--lead-in", "00000000"])
+    assert code == 1, output
+    assert len(failures(output)) == 16, output
+    assert all("0 rising and 0 falling (no rising transition passed the chain)" in line for line in failures(output))
+    assert output.splitlines()[-1] == "SCAN SHIFT FAIL"
+
+
+def test_lead_in_must_be_bits(tmp_path):
+    code, output = run_check(make_netlist.write_case(tmp_path), extra=["--lead-in", "0x11"])
+    assert code == 2, output
+    assert "is not a string of 0 and 1" in output
 
 
 @pytest.mark.parametrize("defect, item, words", [
