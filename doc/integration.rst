@@ -261,3 +261,110 @@ branch may be live. The sequence is:
 
 The macro contents are undefined after BIST. That is harmless, because no checkpoint
 is live and every queue is empty.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/handoff`` from the routed database of the
+last layout run, and ``make check-views`` reads them back. None of them is kept in the
+repository. We copy the routed database into the hand-off folder first and make every
+other view from that copy, so all views describe one layout even when the layout is
+run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Corner
+     - Mode
+   * - ``isq.odb``
+     - Routed database
+     - all
+     - all
+   * - ``isq.def``
+     - Routed layout
+     - all
+     - all
+   * - ``isq.gds``
+     - Layout with the standard cells merged in, a label on every signal pin
+     - all
+     - all
+   * - ``isq.v``
+     - Final netlist, with the scan chains, clock tree and hold buffers
+     - all
+     - all
+   * - ``isq.lef``
+     - Abstract for placement and routing at the chip level
+     - all
+     - all
+   * - ``isq_slow.spef``
+     - Parasitics of the routed layout
+     - slow
+     - all
+   * - ``isq_fast.spef``
+     - Parasitics of the routed layout
+     - fast
+     - all
+   * - ``isq_slow.lib``
+     - Timing model, cell ``isq`` in library ``isq_slow``
+     - slow (SS, 0.63 V, 100 C)
+     - ``func``
+   * - ``isq_fast.lib``
+     - Timing model, cell ``isq`` in library ``isq_fast``
+     - fast (FF, 0.77 V, 0 C)
+     - ``func``
+   * - ``isq_func.sdc``
+     - Constraints for timing the netlist flat
+     - both
+     - ``func``
+   * - ``isq_shift.sdc``
+     - Constraints for timing the netlist flat
+     - both
+     - ``shift``
+
+The LEF has every signal pin on the edge given in the Pins section and the supply pins
+``VDD`` (USE POWER) and ``VSS`` (USE GROUND) with their straps up to M9, where the bumps
+land. Every layer from M1 to M9 is blocked over the whole block, so the chip routes
+around it and never over it. The macros have no layout in the kit, so their cells in
+the GDS are empty and must be filled in before a chip-level DRC or LVS.
+
+Each timing model is written in a session of its own with only that corner's cell
+libraries loaded. This keeps the slow corner's clock-to-output out of the fast model,
+where it would hide hold misses at the chip. The models are written
+without the input driving cells of the block's constraints, so the chip's own drivers
+are counted once. The model's ``clk`` pin carries the block's clock insertion delay
+(``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's clock tree must
+balance. Only the functional mode has a model. Scan shift is timed on the netlist and
+SPEF with ``isq_shift.sdc``.
+
+The ASAP7 extraction rules hold a single model, and the flow's final report and
+sign-off extract with it as well. The two SPEF files therefore come from the same
+model and agree. We still write one per corner under the corner's name, so that a chip
+flow reads each corner's own file and a kit with a model per corner changes only the
+model numbers in ``flow/views.mk``.
+
+Each SDC stands alone and reads into a fresh timer with the netlist and either corner's
+libraries. The block's constraints place every port delay against the mean clock
+arrival at the block's registers, which a helper of the sign-off tools works out when
+the file is read on the built clock tree. The hand-off SDC is written after that
+reading, on the routed database with both corners loaded and clocks propagated, so it
+holds the result as plain commands. Every port delay names a register clock pin as
+its ``-reference_pin``, the one nearest the mean arrival at both corners. The clock
+``s_axi_aclk`` is generated at the output of the AXI4-Lite clock gate, and it shares
+its name with the pin. Case analysis on ``scan_en`` and ``test_mode`` selects the mode.
+The driving cells name no library, so the file reads at either corner.
+
+``make check-views`` fails unless every view is present and holds what it must:
+
+- LEF: macro ``isq``, a pin for every port of the netlist on its planned edge, pins on
+  all four edges, obstructions on M1 to M7 at least, and ``VDD`` and ``VSS`` with their
+  uses and shapes on M9.
+- GDS and DEF: top cell and design ``isq``, with the LEF's size, and a GDS label on
+  every port.
+- Liberty: one library a corner, with cell ``isq``, a pin for every port, clock-to-output,
+  setup and hold arcs, and every clock-to-output arc faster at the fast corner.
+- SPEF: one a corner, for design ``isq``, with every port and a complete entry for
+  every net.
+- SDC: each mode's file contains no ``source``, variable or Tcl control, and a fresh
+  OpenSTA session reads it at each corner without a warning or an error.

@@ -163,31 +163,7 @@ $(CLOCK_REPORT): $(FINAL_DEF) flow/clock_report.tcl $(FUNC_SDC)
 	@mv $@.new $@
 	@cat $@
 
-# HAND-OFF VIEWS
-# GDS, DEF and netlist are the final ones. The LEF, SPEF and SDC come from one session,
-# and the Liberty of each corner from a session of its own with only that corner's
-# libraries loaded.
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .def .v .lef .spef .sdc _slow.lib _fast.lib)
-
-$(HANDOFF_VIEWS) &: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) flow/views.tcl $(FUNC_SDC)
-	@mkdir -p $(HANDOFF_DIR)/logs
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
-	cp $(FINAL_DEF) $(HANDOFF_DIR)/$(TOP).def
-	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).v
-	VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) VIEW_CORNER= VIEW_SDC=$(FUNC_SDC) \
-	VIEW_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(ROUTER_EXE) -exit -threads $(FLOW_CORES) flow/views.tcl > $(HANDOFF_DIR)/logs/views.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_DIR)/logs/views.log; exit 1; }
-	sed '/^set_driving_cell/d' $(HANDOFF_DIR)/$(TOP).sdc > $(HANDOFF_DIR)/logs/timing_model.sdc
-	for corner in slow fast; do \
-	    if [ $$corner = slow ]; then libs='$(SLOW_LIBS)'; else libs='$(FAST_LIBS)'; fi; \
-	    VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) VIEW_CORNER=$$corner \
-	    VIEW_SDC=$(HANDOFF_DIR)/logs/timing_model.sdc VIEW_LIBS="$$libs" PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(ROUTER_EXE) -exit -threads $(FLOW_CORES) flow/views.tcl > $(HANDOFF_DIR)/logs/views_$$corner.log 2>&1 \
-	        || { tail -n 20 $(HANDOFF_DIR)/logs/views_$$corner.log; exit 1; }; \
-	done
-	@ls -l $(HANDOFF_VIEWS)
+include flow/views.mk
 
 # PLACED REPORTS
 # Timed with the functional SDC, which holds scan_en low.
