@@ -69,15 +69,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # flops. Without a skew limit the builder spends skew on timing, while sign-off
 # holds the port registers close to their mean arrival.
 export CTS_ARGS = -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 25
-# Hold lost about 10 ps from the global routes to the extracted layout, so a margin
-# of 10 ps left the fast corner at +1 ps in sign-off. 20 ps costs 3% of cell area.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired only where the estimates show a miss. The extracted layout reads
+# hold within -5.5 and +6.9 ps of the global routes' estimate at 98% of the ends (the
+# base layout of runs/hold_eco_1.rst), so the last padding waits for the HOLD ECO below.
+export HOLD_SLACK_MARGIN = 0
 
 # ROUTING
 # Signals route on M2 to M7 (M1 holds the cell pins and rails) and the clock on M4
 # to M7, as the ROUTING LAYERS above set. M8 and M9 carry only the supply straps.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/global_route.tcl
+
+# HOLD ECO
+# flow/eco_hold.tcl pads the register and SRAM inputs that the extracted, routed layout
+# still shows below this margin at any corner, and routes them. The margin covers the
+# difference between the flow's extraction and sign-off's timing at the fast corner.
+export ECO_HOLD_MARGIN = 2
+export ECO_HOLD_ROUNDS = 3
 
 # FINISH
 # The final report extracts the routed layout and runs the flow's own drop analysis,

@@ -40,8 +40,8 @@ ORFS_STAGE = $(ORFS) -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FL
 # and every later one.
 STAGE_RESULTS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
     2_4_floorplan_pdn 2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
-    3_4_place_resized 3_5_place_dp 3_place 4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell \
-    5_route 6_1_fill 6_final
+    3_4_place_resized 3_5_place_dp 3_place 4_1_cts 4_cts 5_1_grt 5_2_route_drt 5_2_route_eco \
+    5_2_route 5_3_fillcell 5_route 6_1_fill 6_final
 define stage_reset
 @echo "rerunning from $(1)"
 @mkdir -p $(FLOW_RESULTS)
@@ -58,6 +58,7 @@ config_section = $(shell awk '/^\# [A-Z][A-Z ]*$$/ {on = /^\# $(1)$$/} on && NF 
 PLACE_CONFIG := $(shell awk '/^\# CLOCK TREE$$/ {exit} NF && !/^\#/' flow/config.mk | sha256sum | cut -c1-16)
 CTS_CONFIG := $(call config_section,CLOCK TREE)
 ROUTE_CONFIG := $(call config_section,ROUTING)
+ECO_CONFIG := $(call config_section,HOLD ECO)
 FINAL_CONFIG := $(call config_section,FINISH)
 
 # The thread count is left out, so that a run with more threads reruns nothing.
@@ -133,9 +134,23 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
 	$(call stage_reset,5_1_grt)
 	$(ORFS_STAGE) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(call stage_reset,5_2_route)
-	$(ORFS_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The detailed route is kept as 5_2_route_drt.odb, and the hold ECO on its extracted
+# layout writes the 5_2_route.odb that the flow fills and finishes.
+$(FLOW_RESULTS)/5_2_route_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(call stage_reset,5_2_route_drt)
+	$(ORFS_STAGE) do-5_2_route
+	mv $(FLOW_RESULTS)/5_2_route.odb $@
+
+# HOLD ECO
+$(FLOW_STAMPS)/eco: FORCE
+	$(call content_stamp,flow/eco_hold.tcl,ECO_CONFIG)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route_drt.odb $(FLOW_STAMPS)/eco
+	$(call stage_reset,5_2_route_eco)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_2_route_eco \
+	    > $(FLOW_DIR)/eco_hold.log 2>&1 || { tail -n 20 $(FLOW_DIR)/eco_hold.log; exit 1; }
+	grep '^eco_hold.tcl:' $(FLOW_DIR)/eco_hold.log
+	$(ORFS_STAGE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINISH
 # The final report writes the DEF and the netlist, and the GDS is streamed from that DEF.
@@ -232,3 +247,30 @@ final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
 clock-report: $(CLOCK_REPORT)
 
 views: $(HANDOFF_VIEWS)
+
+# Instances at placement and what the tree, hold repair, hold padding and the ECO add.
+.PHONY: stage-counts
+stage-counts: $(FLOW_RESULTS)/5_route.odb
+	python3 flow/stage_counts.py $(FLOW_RESULTS) --router $(ROUTER_EXE)
+
+# A script of our own in the flow's setting, with the stage's libraries and variables:
+# make flow-script SCRIPT=file.tcl LOG=name
+flow-script:
+	$(ORFS) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=$(LOG)
+
+# Worst path of the wakeup loop on the final layout.
+.PHONY: loop-report
+loop-report: $(FINAL_DEF)
+	$(MAKE) --no-print-directory flow-script SCRIPT=flow/loop_report.tcl LOG=loop_report \
+	    | grep -E 'loop_report.tcl:|Startpoint|Endpoint|slack'
+
+# Hold at every register and SRAM input, the global routes' estimate against the
+# extracted final layout.
+.PHONY: hold-correlation
+hold-correlation: $(FINAL_DEF)
+	DUMP_ODB=5_1_grt.odb DUMP_SDC=5_1_grt.sdc DUMP_SPEF= DUMP_OUT=$(abspath $(FLOW_DIR))/hold_estimate.txt \
+	    $(MAKE) --no-print-directory flow-script SCRIPT=flow/hold_correlation.tcl LOG=hold_estimate > /dev/null
+	DUMP_ODB=6_final.odb DUMP_SDC=6_final.sdc DUMP_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef \
+	    DUMP_OUT=$(abspath $(FLOW_DIR))/hold_extracted.txt \
+	    $(MAKE) --no-print-directory flow-script SCRIPT=flow/hold_correlation.tcl LOG=hold_extracted > /dev/null
+	python3 flow/hold_correlation.py $(FLOW_DIR)/hold_estimate.txt $(FLOW_DIR)/hold_extracted.txt

@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-INSTANCES_ESTIMATE = 50000
+INSTANCES_ESTIMATE = 56000          # placed instances expected at ENTRIES = 8
 SLVT_SHARE_MAX_PCT = 32.0
 THRESHOLDS = {"_ASAP7_75t_L": "LVT", "_ASAP7_75t_R": "RVT", "_ASAP7_75t_SL": "SLVT"}
 LEF_NAMES = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",

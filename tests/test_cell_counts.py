@@ -20,7 +20,7 @@ def run_check(def_file):
 def test_counts_leave_out_taps_fill_and_decap(tmp_path):
     code, output = run_check(make_def.write_case(tmp_path))
     assert code == 0, output
-    assert "101 instances (cells 100, macros 1; 44 taps, fill and decap left out), 0.002 of the 50,000" in output
+    assert "101 instances (cells 100, macros 1; 44 taps, fill and decap left out), 0.002 of the 56,000" in output
     assert "SLVT 10.0%" in output, output
     assert output.splitlines()[-1] == "CELL COUNTS PASS"
 
