@@ -9,6 +9,10 @@ ROUTER_EXE := $(shell command -v laypnr)
 # $(SIM_RUN) -f LIST --top TOP +ARGS.
 SIM_RUN := $(SIMULATOR) sim -nospecify --threads 4
 
+# Random register values at the start, for the random-start assertion test, which
+# sets SIM_SEED and SIM_RANDOM_PART.
+SIM_RANDOM_START = --two-state=random:$(SIM_SEED) --two-state-module $(SIM_RANDOM_PART)
+
 # A new tool version reruns every stage that it builds.
 SYNTH_VERSION := $(shell $(SYNTHESIS) --version 2>/dev/null)
 EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>/dev/null)
