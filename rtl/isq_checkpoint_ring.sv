@@ -121,8 +121,14 @@ module isq_checkpoint_ring
   end
 
   // CHECKS
+  // The reset synchronizer powers up at random and may hold reset low for the first edges, so the checks
+  // wait for an edge in reset. Only an assertion sets the flag, which leaves synthesis nothing to build.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      assert (1'b1) reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert ((CKPT_W + 1)'(allocate_count) <= free_count)
         else $error("checkpoint allocated with %0d free", free_count);
       assert (!(squash_valid && allocate_count != 3'd0))

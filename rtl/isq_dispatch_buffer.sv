@@ -155,8 +155,14 @@ module isq_dispatch_buffer
   end
 
   // CHECKS
+  // The reset synchronizer powers up at random and may hold reset low for the first edges, so the checks
+  // wait for an edge in reset. Only an assertion sets the flag, which leaves synthesis nothing to build.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      assert (1'b1) reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(push && !pop && kept == COUNT_W'(DEPTH)))
         else $error("dispatch buffer overflow");
       assert (!(pop && kept == '0))

@@ -125,8 +125,14 @@ module isq_free_list
   end
 
   // CHECKS
+  // The reset synchronizer powers up at random and may hold reset low for the first edges, so the checks
+  // wait for an edge in reset. Only an assertion sets the flag, which leaves synthesis nothing to build.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      assert (1'b1) reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (9'(free_count) + 9'(push_count) <= 9'(FREE_DEPTH) + 9'(pop_count))
         else $error("free list overflow: %0d free, %0d pushed", free_count, push_count);
       assert (restore || 8'(pop_count) <= free_count)

@@ -256,8 +256,14 @@ module isq_front
   assign empty = input_empty && rename_empty && ckpt_live == '0;
 
   // CHECKS
+  // The reset synchronizer powers up at random and may hold reset low for the first edges, so the checks
+  // wait for an edge in reset. Only an assertion sets the flag, which leaves synthesis nothing to build.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      assert (1'b1) reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       for (int q = 0; q < SLOTS; q++) begin
         assert (!(take && group_valid[q]) || (queue_limit[q] != '0 && 32'(queue_limit[q]) <= ENTRIES))
           else $error("uop renamed for queue %0d with limit %0d outside 1 to %0d", q, queue_limit[q], ENTRIES);

@@ -301,9 +301,15 @@ module isq_queue
   assign empty = ~(|valid) & buffer_empty & ~issue_busy;
 
   // CHECKS
+  // The reset synchronizer powers up at random and may hold reset low for the first edges, so the checks
+  // wait for an edge in reset. Only an assertion sets the flag, which leaves synthesis nothing to build.
+  bit reset_seen = 1'b0;
+
   // The issue port gives a branch its own checkpoint as one after the uop checkpoint.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      assert (1'b1) reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(disp_valid && disp_uop.branch && disp_uop.own_ckpt != disp_uop.ckpt + 1'b1))
         else $error("branch checkpoint is not one after the uop checkpoint");
     end

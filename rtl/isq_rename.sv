@@ -336,8 +336,14 @@ module isq_rename
   assign empty = rename2_valid == '0 && dispatch_valid == '0;
 
   // CHECKS
+  // The reset synchronizer powers up at random and may hold reset low for the first edges, so the checks
+  // wait for an edge in reset. Only an assertion sets the flag, which leaves synthesis nothing to build.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      assert (1'b1) reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       for (int s = 0; s < SLOTS; s++) begin
         assert (!(take && group_valid[s] && uop[s][UOP_FLAG_WR +: FLAG_GROUPS] != '0 && !uop[s][UOP_FAST]))
           else $error("slot %0d writes flags without fast", s);
