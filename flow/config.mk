@@ -73,6 +73,10 @@ export CTS_ARGS = -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max
 # hold within -5.5 and +6.9 ps of the global routes' estimate at 98% of the ends (the
 # base layout of runs/hold_eco_1.rst), so the last padding waits for the HOLD ECO below.
 export HOLD_SLACK_MARGIN = 0
+# Repair works on setup until 80 ps are left at the estimates. With no margin, the third
+# power grid's straps cost the slow corner 20 to 40 ps after routing, and the worst
+# path then read 48 ps where the second grid's had read 65 (runs/ir_2.rst).
+export SETUP_SLACK_MARGIN = 80
 
 # ROUTING
 # Signals route on M2 to M7 (M1 holds the cell pins and rails) and the clock on M4

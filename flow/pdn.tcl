@@ -11,16 +11,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # layers allow). The first grid gave each rail 27% of M8 and M9 and M7 straps
 # every 10.8 um, and sign-off measured 33.5 mV of drop on the virus workload at
 # the payload SRAMs (runs/ir_1.rst). The wider straps and M7 every 5.4 um took it
-# to 21 mV.
+# to 21 mV (runs/ir_1.rst), and to 17 mV with the corrected macro power (runs/ir_2.rst).
 #
 # Below M8 the current runs only a few microns to the next via stack: M1 and M2
-# rails to the M5 straps every 10.8 um, M5 to M6 every 5.4 um, M6 to M7 every
-# 5.4 um and M7 to M8 every 4.8 um. The straps take about 3% of M5, 11% of M6 and
-# 20% of M7, the top signal layer.
+# rails to the M5 straps every 5.4 um, M5 to M6 every 5.4 um, M6 to M7 every
+# 5.4 um and M7 to M8 every 4.8 um. With M5 every 10.8 um, the worst drop sat in
+# the rows beside the payload SRAMs, whose rails start at the macro halo and ran
+# up to 10 um to their first M5 strap. The straps take about 6% of M5, 11% of M6
+# and 20% of M7, the top signal layer.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 4.8 -offset 1.2
@@ -36,11 +38,55 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM GRID
-# The macros' supply pins are M4 rails across their full width. M5 straps every
-# 1.536 um over each macro reach every rail pair and rise to the core grid's M6.
-define_pdn_grid -name sram -macro -cells {fakeram_32x46 fakeregfile_32x46} -voltage_domains CORE \
-  -halo {2.0 2.0 2.0 2.0}
+# PAYLOAD COLUMNS
+# Sign-off counts about 5 mW for each payload SRAM on the virus, ten times the
+# logic's density, and the second grid left up to 15.5 mV at them. Of that the top
+# straps take about 12 mV (flow/bump_offset.py), and the rest was the few vias down
+# to each macro: a single M7 strap of each rail crossed three M6 straps over it.
+# Each rail gets a second M7 strap over each macro, midway between the core's, and
+# M6 straps at twice the core's density over the macros themselves (the payload
+# grid below).
+# The channel between the columns and the logic around them keep their M7 tracks.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set payloads {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+    lappend payloads $inst
+  }
+}
+if {[llength $payloads] != 8} {
+  error "pdn.tcl: expected 8 payload SRAMs, found [llength $payloads]"
+}
+set columns {}
+foreach inst $payloads {
+  set box [$inst getBBox]
+  set left [expr {double([$box xMin]) / $dbu - $core_left}]
+  set right [expr {double([$box xMax]) / $dbu - $core_left}]
+  for {set strap [expr {int(ceil($left / 5.4))}]} {$strap * 5.4 + 1.632 <= $right} {incr strap} {
+    lappend columns $strap
+  }
+}
+foreach strap [lsort -integer -unique $columns] {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset [expr {$strap * 5.4}] \
+    -number_of_straps 1
+}
+
+# SRAM GRIDS
+# The macros' supply pins are M4 rails across their full width. M5 straps over each
+# macro reach every rail pair and rise to the M6 straps. A macro grid takes the place
+# of the core grid on its layers over the macro, so over a payload SRAM its M5 and
+# M6 straps stand at twice the density of the others.
+define_pdn_grid -name sram -macro -cells {fakeram_32x46} -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.536 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+define_pdn_grid -name payload -macro -cells {fakeregfile_32x46} -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid payload -layer M5 -width 0.12 -spacing 0.072 -pitch 0.768 -offset 0.216
+add_pdn_stripe -grid payload -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid payload -layers {M4 M5}
+add_pdn_connect -grid payload -layers {M5 M6}
+add_pdn_connect -grid payload -layers {M6 M7} -cut_pitch 0.078
