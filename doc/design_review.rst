@@ -6,7 +6,8 @@ only the requirements and the plan as input. The review worked concrete cases
 through the plan, recomputed its budgets and kept only faults that a failing case
 shows. Every finding was fixed in the plan (R1 to R15). A second review found five
 more cases (S1 to S5), and their fixes are part of the interface specification.
-Where a later fix replaced an earlier one, the row says so.
+Where a later fix replaced an earlier one, the row says so. A review of S1 to S5
+found eleven more (T1 to T11), each with the run that tests it and its result.
 
 Bench runs are named by their plusargs (``test=NAME``). The sign-off runs and the
 project's own checks are named as the project runs them.
@@ -198,3 +199,188 @@ Second review
        the clock gate of the AXI4-Lite registers. The 450 MHz clock is generated at
        the gate output, so pin skew costs only data margin within the input budget.
      - sign-off timing in ``func``, test=control
+
+Review of S1 to S5
+------------------
+
+The changes S1 to S5 were reviewed on their own, again from the requirements, the plan
+and the interface specification alone, with every case worked by hand. Cycle numbers
+follow the interface specification: a group is taken in cycle 0 and a recovery
+arrives in cycle *R*.
+
+Each finding is tested by a run of the review testbench (tb/isq_review_tb.sv), whose
+cases model/review_cases.py writes from the reference model into tests/cases/review.
+Sign-off runs it as an extra bench of ``isq`` in its coverage and mutant checks,
+except the three runs that the design misses (test=branch_latency, axi_same_step and
+axi_stopped). Those checks need every run to pass, so ``make review-misses``
+(scripts/review_misses.py) runs the three on their own, and fails while they miss.
+The figures below come from the sign-off coverage run (``--only bench,coverage``),
+and every run was repeated with the simulator, which gave the same figures. Each run
+starts its scenarios from a core reset, so that the model starts from the reset state
+too, and it checks every uop that leaves against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 30 30
+
+   * - ID
+     - Finding
+     - Severity
+     - Test or run
+     - Result
+   * - T1
+     - ``s_axi_aclk`` is sampled by a flop on the ``clk`` edge at which the pin
+       changes. A pin that reaches the flop before its clock flips the phase, and the
+       AXI4-Lite registers then run on the edges where the pin falls. The
+       specification gives no window for the pin edge.
+     - serious
+     - test=axi_phase with the pin changed 0 (nonblocking), 20, 100, 389 and 600 ps
+       after each ``clk`` edge, and test=axi_same_step with the pin and ``clk``
+       assigned in one time step in both orders. Each writes 5 to ``QLIMIT0``, reads
+       it back, reads ``ID`` and writes an unmapped address, and fails when an
+       AXI4-Lite output changes at a ``clk`` edge where the pin does not rise.
+     - test=axi_phase passes. test=axi_same_step fails in both orders, in both
+       simulators: the flop takes the new level, so the outputs change at 18 edges
+       where the pin falls (the responses are still right). This is a miss. The
+       minimum input delay of the pin in static timing belongs to the sign-off
+       timing runs and was not run here, nor was a gate-level run with delays.
+   * - T2
+     - A group with a branch waits in rename 1 while the snapshots of the group
+       before it are written, with sources ready and the queues empty. The
+       requirement allows no such wait within its 7 cycles.
+     - serious
+     - test=branch_latency. Group A with two, three or four branches, then B with one
+       branch and C with none in the next two cycles, into an empty scheduler with
+       every source ready. It fails when a uop takes more than 7 cycles from taken to
+       issue.
+     - Fails. A takes 6 cycles each time. B and C take 7 and 7 behind two branches,
+       8 and 8 behind three, and 9 and 9 behind four. This is a miss against the
+       requirement. The checkpoint SRAMs take one write a cycle, and the
+       architecture (*Chilaw-ISQ architecture*, Units) renames at most one branch a
+       cycle. S3 renames up to four, so the later snapshots wait in the buffer and
+       rename holds the next branch group, and every group behind it, until they are
+       written. The RTL was not changed.
+   * - T3
+     - A group taken before *R* can still wait in the input register or the second
+       group register when rename stalls. The specification did not say that it is
+       dropped.
+     - serious
+     - test=held_recovery. Branch *c*, then a wrong path that stalls rename on queue
+       0 credits, free tags, free checkpoints or pending snapshots, with all four
+       ``uop_valid`` bits high. *R* runs from two cycles before ``uop_ready`` falls
+       to six after it, which takes in the cycle in which the second register fills,
+       from three cycles before to one after ``uop_ready`` rises again when a load
+       return drains the registers, and through the snapshot stall. 24 runs.
+     - Passes. No uop of a wrong-path or dropped group leaves from *R* + 2 on,
+       ``uop_ready`` is low in *R* + 2, and the groups from *R* + 3 on match the model
+       renamed from *c*'s map and head. The specification now drops such groups
+       (Recovery).
+   * - T4
+     - A uop that waits through 32 checkpoint allocations keeps its old checkpoint
+       number. If one stage missed the non-speculative update, a recovery of the
+       reused number would remove it.
+     - serious
+     - test=nonspec_reuse. X waits on a load in queue 0 while its checkpoint *n* is
+       freed, 31 more branches are taken and released, and the branch that takes *n*
+       again is recovered. The free of *n* moves from before X is renamed to after X
+       is in a queue entry (9 runs), to X going into the dispatch buffer behind eight
+       waiting uops (5 runs), to X held in rename 1 for a queue 0 credit (3 runs), and
+       to *n* being the last of six checkpoints freed over two cycles (6 runs).
+     - Passes. X is never removed, and leaves 4 cycles after its load tag returns.
+       Where a wrong-path uop waits behind it in queue 0, that uop is removed.
+   * - T5
+     - Pending snapshot writes of dropped groups are not covered by the
+       specification, nor by its definition of idle. HOLD is silent on groups already
+       taken.
+     - minor
+     - test=snapshot_drop. Groups P and Q with four branches taken in *R* - 3 and
+       *R* - 1 behind *c*, then a four-branch group from *R* + 3 whose checkpoints are
+       recovered one per run. After the same recovery, ``HOLD`` set, ``STATUS`` read
+       until idle and ``START`` written at once. A recovery of a checkpoint that is not
+       live in each cycle of a group's pending writes, then a recovery of the
+       checkpoint whose write it displaced. ``HOLD`` written in traffic.
+     - Passes. Each restore matches the model. BIST started 21 cycles after *R*, ran
+       323 cycles and passed. The displaced writes are made a cycle later. The groups
+       taken before ``uop_ready`` fell all left under ``HOLD``. The specification now
+       says all of this, and lists the second group register under idle.
+   * - T6
+     - The specification did not say how soon after its issue a branch may be named
+       in a release or a recovery.
+     - question
+     - test=tight_resolve. Branch 3 of a four-branch group recovered in the cycle after
+       it leaves. Branch 0 released in the cycle after it leaves and branch 2
+       recovered one cycle later.
+     - Passes. The specification now says that the core names a branch only after it
+       has left, in a later cycle. The review testbench keeps to this rule. The main
+       testbench does not assert it.
+   * - T7
+     - Two recoveries in consecutive cycles were not in the table of requests that
+       meet.
+     - minor
+     - test=double_recovery. Recovery of *c*, then of the older *c'* one and two
+       cycles later, and a repeated recovery of *c*, with a group offered in every
+       cycle.
+     - Passes. ``uop_ready`` is low in *R* + 2 and *R* + 3 (*R* + 2 and *R* + 4 two
+       cycles apart), the first group after both is taken in *R* + 4 (*R* + 5) and
+       renamed from *c'*, and ``RECOVERIES`` counts 2. A repeated recovery is ignored.
+       Both cases are now in the table of requests that meet.
+   * - T8
+     - The end of each reset was not cycle-exact. A core reset during BIST or during
+       an AXI4-Lite access had no stated outcome.
+     - minor
+     - test=domain_resets. ``rst_n`` low for 40 cycles in traffic with snapshots
+       pending, while ``ID``, ``STATUS`` and ``ISSUED_0`` are read back to back, then
+       released with four writers offered. ``s_axi_aresetn`` released with a write
+       and a read waiting, half a cycle and one and a half cycles before an AXI4-Lite
+       edge. ``rst_n`` during BIST. ``rst_n`` low before and after the address of a
+       read of ``ISSUED_0`` is taken.
+     - Passes with the timing now in the specification: reset from *t* + 2, the first
+       group taken in *t* + 3 with tags 16 to 19, AXI4-Lite addresses taken at edge 3
+       in both phases. BIST stops and a new run passes. The read answers OKAY when the
+       reset acts after its response edge and SLVERR when before it. Writes in flight
+       across a reset were not tried.
+   * - T9
+     - The decode works only at ``clk``/2. A stopped pin, or another ratio, clocks the
+       AXI4-Lite registers on wrong edges.
+     - minor
+     - test=axi_stopped. The pin held low, then high, for 8 ``clk`` cycles with a read
+       of ``ID`` offered, then running again. It fails when an output changes while
+       the pin is held or the read is answered more than once.
+     - Fails. Held low, the slave takes the read at the edge where the pin would have
+       risen. The master never sees that handshake, and the read is answered twice.
+       Held high, the outputs change in 7 of the 8 cycles and the read is answered 5
+       times. This is a miss, and the specification was not changed to match. Other
+       ratios and the waveform of the generated clock in timing were not run.
+   * - T10
+     - The next state of ``uop_ready`` and the end of each stall were not
+       cycle-exact.
+     - minor
+     - test=ready_timing. Cycles with no valid slot behind a held group. ``STALLS``
+       over a stall with both group registers full. ``HOLD`` written. Stalls ended by
+       an issue from the full queue 0, a raise of ``QLIMIT0``, four retired tags and
+       a released checkpoint. Three free tags and a group of four writers with
+       branches in slots 1 and 3 and a retire in its cycle, then a recovery to the
+       slot 1 branch.
+     - Passes with the figures now in the specification (Taking uops): renamed in
+       *t*, *t* + 1, *t* + 2 and *t* + 3, ``uop_ready`` following ``HOLD`` in *t* + 1.
+       No group is taken without a valid slot, and ``STALLS`` rose by exactly the 16
+       stall cycles. After the recovery the next group's first tag is the one that
+       slot 2 had.
+   * - T11
+     - Plan figures that do not follow from the requirements: the issue rate of 3.95,
+       the 0.555 ns output delay of ``uop_ready`` and the input delay of
+       ``s_axi_aclk``, which also needs a minimum.
+     - minor
+     - None.
+     - Open. The plan was not changed here, and the branch-dense issue rate that the
+       finding asks for was not measured.
+
+Three runs fail on the design and stay in as misses: test=branch_latency (T2),
+test=axi_same_step (T1) and test=axi_stopped (T9). The sign-off coverage check
+therefore stops with an error at the first of them, and the mutant check, which needs
+every run to pass with no mutant, cannot pass either (it was not run here). Both stay
+so until the misses are fixed or accepted. The other checks were each seen
+to fail on a bad input: ``+test=axi_phase +inject=early`` moves the pin 20 ps ahead of
+the ``clk`` edge, ``+test=held_recovery +inject=early_path`` offers the path after a
+recovery already in *R*, and ``+test=nonspec_reuse +inject=remove_x`` recovers the
+old *n* while X waits. These runs are not in the sign-off list.

@@ -38,16 +38,22 @@ A core reset alone empties the queues, dispatch buffers and rename stages, resto
 the reset map and free list, invalidates every checkpoint, clears the counters and
 the BIST status, and holds ``uop_ready`` and ``issue_valid`` low. Retire, recovery
 and load-return inputs are ignored while the core is in reset. The AXI4-Lite slave
-keeps answering, and answers an access to a core register with SLVERR.
+keeps answering, and answers an access to a core register with SLVERR. A core reset
+stops a BIST run, so ``BIST_STATUS`` reads 0 after it, and once the reset ends
+``uop_ready`` follows ``HOLD``.
 
 An AXI4-Lite reset alone returns the queue limits and ``BIST_CTRL`` to their reset
 values, drops the transfer in flight (no response is given for it), and holds
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
 ``s_axi_rvalid`` low. The scheduler keeps running. A BIST run in progress goes on.
 
-Each reset ends a few cycles after its pin is released (two synchronizer stages).
-From then on the port behind it accepts a transfer in any cycle, the first one
-included.
+Each reset pin passes two synchronizer stages. When ``rst_n`` is low in cycle *t*,
+the core is in reset from cycle *t* + 2. When ``rst_n`` is high in cycle *t* after a
+reset, the core leaves reset in cycle *t* + 2 and, with ``HOLD`` clear,
+``uop_ready`` is high in cycle *t* + 3, so a group offered then is taken. When
+``s_axi_aresetn`` is high at a rising edge of ``s_axi_aclk`` (edge 1) after a reset,
+the ready outputs are high from edge 2, and a transfer offered then is taken at
+edge 3. From then on each port accepts a transfer in any cycle.
 
 Ports
 -----
@@ -301,13 +307,35 @@ queue *i* and leaves on issue port *i*.
 
 ``uop_ready`` is registered and never depends on the group offered in the same
 cycle. Behind the input register the block has a second group register, so a group
-taken while rename stalls waits there. ``uop_ready`` is low in a cycle when that
-second register is full, while the core is in reset, while BIST runs or
-``BIST_CTRL.HOLD`` is set, and in the second cycle after a recovery. Rename stalls a
-group while a queue that it needs has no credit, while the free list holds fewer
-tags than the group writes, while fewer checkpoints are free than the group has
-branches, or while the checkpoint writes of an earlier group are still pending and
-this group has a branch.
+taken while rename stalls waits there. A cycle with no ``uop_valid`` bit set takes
+nothing, and leaves the second register empty. ``uop_ready`` is low in a cycle when
+that second register is full, while the core is in reset, while BIST runs or
+``BIST_CTRL.HOLD`` is set, and in the second cycle after a recovery. Groups taken
+before ``HOLD`` acts are renamed and leave as usual. Rename stalls a group while a
+queue that it needs has no credit, while the free list holds fewer tags than the
+group writes, while fewer checkpoints are free than the group has branches, or while
+the checkpoint writes of an earlier group are still pending and this group has a
+branch.
+
+A group held in rename 1 is renamed in the cycle given below once the last of its
+stall causes has ended, and its ready uops can then leave five cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stall ended by
+     - Held group renamed in
+   * - A uop of queue *q* leaves on issue port *q* in cycle *t* and so makes room
+     - *t*
+   * - A write that raises ``QLIMITq``, with ``s_axi_bvalid`` rising in cycle *t*
+     - *t* + 1
+   * - Retire ports that push enough tags in cycle *t*
+     - *t* + 2
+   * - A release in cycle *t* that frees enough checkpoints
+     - *t* + 3
+
+``uop_ready`` follows a write of ``HOLD`` in the cycle after the one in which
+``s_axi_bvalid`` rises for it.
 
 Rename
 ~~~~~~
@@ -412,7 +440,8 @@ date, dispatch buffers included.
 ``recover_release_valid[k]`` with ``recover_release_ckpt`` names a live checkpoint
 whose branch resolved correctly. Releases may come in any order. Checkpoints free in
 order, from the oldest live one, once their branches are released, at most four a
-cycle.
+cycle. The core names a checkpoint in a release or a recovery only after its branch
+has left on ``issue_valid``, in a later cycle.
 
 Recovery
 ~~~~~~~~
@@ -421,8 +450,11 @@ Recovery
 
 - If *c* is not live, the recovery is ignored.
 - Groups taken in cycles *R* and *R* + 1 are dropped, with everything in the rename
-  and dispatch stages. ``uop_ready`` is low in *R* + 2. Groups taken from *R* + 3
-  on are renamed from the map and free-list head of checkpoint *c*.
+  and dispatch stages. A group taken earlier that still waits in the input register
+  or the second group register is dropped too, and snapshots of dropped groups that
+  still wait to be written are never written. ``uop_ready`` is low in *R* + 2.
+  Groups taken from *R* + 3 on are renamed from the map and free-list head of
+  checkpoint *c*.
 - Uops younger than the branch that wait in the dispatch buffers or the queues are
   removed at the end of *R* + 1. Non-speculative uops are never removed.
 - ``issue_valid`` in cycle *R* + 1 may still carry a uop younger than the branch,
@@ -453,7 +485,16 @@ Requests that meet
    * - A retire push and a mispredict restore
      - Both take effect. The head is restored and the pushed tags join the tail.
    * - A recovery read and a checkpoint write
-     - The read wins. The write is dropped, since it belongs to a younger branch.
+     - The read wins. If the recovery is taken, the write belongs to a younger branch
+       and is dropped. If it names a checkpoint that is not live, the write is made
+       one cycle later.
+   * - A recovery of an older checkpoint one or two cycles after a recovery
+     - Each acts by its own rules. Groups taken from the first *R* to the second
+       *R* + 1 are dropped, ``uop_ready`` is low in the *R* + 2 of each, groups taken
+       from the second *R* + 3 on are renamed from the older checkpoint, and
+       ``RECOVERIES`` counts two.
+   * - A recovery of the same checkpoint in the next cycle
+     - Ignored, since the first recovery freed the checkpoint.
    * - A release and a recovery of the same checkpoint
      - The recovery is taken and the release is ignored. Releases of checkpoints
        older than the recovered one are taken, younger ones are ignored.
@@ -483,7 +524,10 @@ address. Once the write address or data has been taken, ``s_axi_awready`` or
 The AXI4-Lite slave decodes a 12-bit byte address. Registers are 32 bits wide. An
 unmapped address answers DECERR. A write to a read-only register answers SLVERR
 and changes nothing. While the core is in reset, an access to a core register
-answers SLVERR. ``wstrb`` selects the bytes written.
+answers SLVERR. An access is made at the AXI4-Lite edge at which ``s_axi_bvalid`` or
+``s_axi_rvalid`` rises for it, so it answers SLVERR when the core is in reset in the
+``clk`` cycle that ends at that edge, even if its address was taken earlier.
+``wstrb`` selects the bytes written.
 
 .. list-table::
    :header-rows: 1
@@ -555,8 +599,10 @@ answers SLVERR. ``wstrb`` selects the bytes written.
      - 0
      - Recoveries taken (a live checkpoint was named).
 
-The core is idle when no checkpoint is live and the input and rename stages, the
-dispatch buffers, the queues and the payload and issue stages are empty.
+The core is idle when no checkpoint is live and the input register, the second group
+register, the rename stages, the dispatch buffers, the queues and the payload and
+issue stages are empty. Pending snapshot writes belong to live checkpoints, so none
+is left then.
 
 An issue is counted at the end of the cycle in which ``issue_valid`` is high, and a
 stall cycle one cycle later. A write of 1 to ``COUNTER_CLEAR`` clears the counters

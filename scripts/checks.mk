@@ -36,3 +36,8 @@ virus-figures:
 	python3 scripts/virus_figures.py $(CHECK_NETLIST)
 
 own-checks: virus-figures
+
+# The review bench's runs that the design misses, listed in doc/design_review.rst.
+.PHONY: review-misses
+review-misses:
+	python3 scripts/review_misses.py

@@ -49,3 +49,16 @@ names = [
     "uop_data[363]", "uop_data[364]", "uop_data[365]", "uop_data[366]", "uop_data[367]", "uop_data[368]", "uop_data[369]", "uop_data[370]", "uop_data[371]", "uop_data[372]", "uop_data[373]", "uop_data[374]", "uop_data[375]", "uop_data[376]", "uop_data[377]", "uop_data[378]", "uop_data[379]", "uop_data[380]", "uop_data[381]", "uop_data[382]", "uop_data[383]",
 ]
 reason = "bits 95:75 of each uop slot are reserved, and the decoder drives them low"
+
+# REVIEW BENCH
+# Directed runs for the review of the architecture changes (doc/design_review.rst).
+# The runs that the design misses (test=branch_latency, axi_same_step and
+# axi_stopped) stay out of this list, since coverage and mutants need every run to
+# pass, and scripts/review_misses.py runs them.
+[[extra_bench]]
+top = "isq_review_tb"
+files = ["tb/isq_review_tb.sv"]
+plusargs = [
+    "+test=held_recovery", "+test=nonspec_reuse", "+test=axi_phase", "+test=snapshot_drop",
+    "+test=tight_resolve", "+test=double_recovery", "+test=domain_resets", "+test=ready_timing",
+]
