@@ -99,13 +99,18 @@ ci-layout:
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
 # Full run outside CI: the layout to GDS and the hand-off views, equivalence of
-# the final netlist, then every sign-off check.
+# the final netlist, then every sign-off check. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) final views bumps
+	$(MAKE) place final views bumps
+	$(MAKE) check-views
 	$(MAKE) equivalence EQ_NETLIST=$(FINAL_NETLIST)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks ir-margin CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) review-misses || status=1; \
 	exit $$status
 
 clean:
