@@ -23,8 +23,9 @@ Clocks
        registers.
    * - ``s_axi_aclk``
      - 2.222 ns
-     - ``clk`` divided by two, rising with a rising edge of ``clk``. Its pin is a
-       data input on ``clk`` with a budget of 0.389 ns (35% of the core period).
+     - ``clk`` divided by two, rising with a rising edge of ``clk``. Each edge
+       reaches the pin 0 to 0.389 ns (35% of the core period) after the ``clk``
+       edge that it belongs to.
 
 The block has one clock tree, from ``clk``. A flop on ``clk`` samples the
 ``s_axi_aclk`` pin, and the sampled level enables the clock gate of the AXI4-Lite
@@ -32,16 +33,26 @@ registers. These registers are thus clocked by ``clk`` on exactly the edges wher
 ``s_axi_aclk`` rises. The block's constraints call the gated clock ``s_axi_aclk`` and
 define it as a generated clock of ``clk``.
 
+The ``s_axi_aclk`` pin is legal only as the table gives it, ``clk`` divided by two
+in that phase, with each edge 0 to 0.389 ns after its ``clk`` edge. Like every
+port delay, the window counts from the mean ``clk`` arrival at the block's
+registers. A stopped pin, a pin divided by any other ratio and a pin edge outside the
+window are outside the specification, because the AXI4-Lite registers are then
+clocked on the wrong edges.
+
 For chip timing this means:
 
-- ``s_axi_aclk`` is checked as data against ``clk``. Each of its edges must reach the
-  pin between 0 and 0.389 ns after the ``clk`` edge that it belongs to. Skew between
-  the two clock pins uses up this window and nothing else.
+- ``s_axi_aclk`` is checked as data against ``clk`` over this window, so skew
+  between the two clock pins uses up the window and nothing else.
 - The other AXI4-Lite signals are timed against the ``clk`` edges on which
   ``s_axi_aclk`` rises, with 35% of 2.222 ns (0.778 ns) outside the block in both
   directions.
 - The block follows the phase of the pin, so the two clocks need no alignment at
   reset beyond this window.
+
+The chip's clock tree must balance the block's insertion delay from the ``clk`` pin,
+which the hand-off timing models carry. On the layout of run signoff_2 it was 276 ps
+at the slow corner, with 8.5 ps of skew over the port registers.
 
 Resets
 ------
@@ -87,60 +98,106 @@ block's registers, with a minimum of zero.
 
    * - Ports
      - Direction
-     - Outside delay (ns)
+     - Clock
+     - Outside delay in ``func`` (ns)
    * - ``uop_valid``, ``uop_data``
      - in
+     - ``clk``
      - 0.500
    * - ``uop_ready``
      - out
+     - ``clk``
      - 0.555
    * - ``retire_*``, ``recover_*``
      - in
+     - ``clk``
      - 0.445
    * - ``load_valid``, ``load_tag``
      - in
+     - ``clk``
      - 0.610
    * - ``issue_valid``, ``issue_data``
      - out
+     - ``clk``
      - 0.555
    * - ``xbus_in_*``
      - in
+     - ``clk``
      - 0.445
    * - ``xbus_out_*``
      - out
+     - ``clk``
      - 0.445
    * - ``s_axi_aclk``
-     - in, as data on ``clk``
+     - in, as data
+     - ``clk``
      - 0.389
    * - other ``s_axi_*``
      - both
+     - ``s_axi_aclk``
      - 0.778
-   * - ``scan_*``, ``test_mode``
-     - both, ``shift`` mode
-     - 3.0 (30% of 10 ns)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - both
+     - ``clk``
+     - 0.334 (30% of 1.111 ns)
+   * - ``rst_n``, ``s_axi_aresetn``
+     - in
+     - none
+     - wire bounded to 1.111 ns, hold not checked
+   * - ``test_mode``
+     - in
+     - none
+     - held at 0
+
+In ``shift`` the tester clocks ``clk`` at 10 ns, and every input but ``clk`` and
+every output has 3.0 ns outside the block (30% of the period). ``scan_en`` and
+``test_mode`` are held at 1 there, and the reset pins keep their bound of one period
+and their cut hold check.
 
 Pins
 ----
+
+The pins are placed by the floorplan script within the spans below, in microns from
+the block's lower-left corner. The hand-off LEF gives the exact place of each pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
+     - Layers
+     - Span
    * - West
      - ``uop_valid``, ``uop_data``, ``uop_ready``, ``retire_*``, ``recover_*``
+     - M4
+     - whole edge
    * - East
      - ``issue_valid``, ``issue_data``, ``load_valid``, ``load_tag``
+     - M4
+     - whole edge
    * - North
-     - ``s_axi_*`` (``s_axi_aclk`` and ``s_axi_aresetn`` included), ``xbus_out_*``,
-       ``clk`` and ``rst_n`` at the centre
+     - ``xbus_out_*``
+     - M5, M7
+     - x 56.16 to 75.92
+   * - North
+     - ``clk``, ``rst_n``
+     - M5, M7
+     - x 81.43 to 85.43
+   * - North
+     - ``s_axi_*`` (``s_axi_aclk`` and ``s_axi_aresetn`` included)
+     - M5, M7
+     - x 87.43 to 123.01
    * - South
-     - ``xbus_in_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``xbus_in_*``
+     - M5, M7
+     - x 56.16 to 75.92
+   * - South
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M5, M7
+     - x 79.92 to 123.01
 
 The crossing-bus pins are centred on the bus's own channel, at the same x on the
-south and north edges. Signals use M1 to M7 only. M8 and M9 belong to the power grid,
-which takes VDD and VSS from bumps on a 50 um grid over the whole block, alternating
-the two rails.
+south and north edges. Signals use M1 to M7 only. M8 and M9 belong to the power grid.
 
 Core contracts
 --------------
@@ -208,23 +265,116 @@ checkpoint that is not live is ignored.
 
 Retire ports keep working through a recovery.
 
-Power
+Bumps
 -----
 
-All figures here are estimates. The SRAM macros have only typical timing and power
-views, and the power run on the routed block has not been made yet.
+The power grid was designed for one position of the block on the chip's bump grid,
+and the chip must place the block there:
+
+- The block's bump grid is the chip's 50 um grid, with VDD and VSS alternating in
+  both directions.
+- The first bump centre lies at (8.5, 30.5) um from the block's lower-left corner,
+  and that bump is VDD.
+
+Eight bumps then land on the block, four of each rail, and no other bump's landing
+pad reaches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um)
+   * - VDD
+     - (8.5, 30.5), (58.5, 80.5), (108.5, 30.5), (158.5, 80.5)
+   * - VSS
+     - (8.5, 80.5), (58.5, 30.5), (108.5, 80.5), (158.5, 30.5)
+
+``flow/floorplan.py`` picks this offset because it brings every payload SRAM pair
+nearest to a bump of each rail (32.8 um at the worst pair). ``flow/bump_offset.py``
+solves the M8 and M9 straps as a sheet fed by the bump pads for every offset on a
+1 um step, and confirms that this offset gives the least drop at the payload SRAMs
+(runs/ir_2.rst). The drop analysis feeds each rail where its M9 and M8 straps cross
+under a 16 um landing pad at these bumps. Placing the block at another offset voids
+the drop figures below.
+
+Power grid
+----------
+
+The grid is the block's third. Each rail has straps on every layer from M5 to M9,
+and the payload SRAMs, the densest load, get more straps and vias of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Strap width (um)
+     - Pitch per rail (um)
+     - Where
+   * - M1, M2
+     - 0.018
+     - every row
+     - cell rails
+   * - M5
+     - 0.12
+     - 5.4
+     - whole core, and 0.768 over the payload SRAMs, 1.536 over the checkpoint SRAMs
+   * - M6
+     - 0.288
+     - 5.4
+     - whole core, and 2.7 over the payload SRAMs
+   * - M7
+     - 0.544
+     - 5.4
+     - whole core, with a second strap of each rail over each payload SRAM
+   * - M8
+     - 2.0
+     - 4.8
+     - whole block, 42% of the layer for each rail
+   * - M9
+     - 2.0
+     - 4.8
+     - whole block, where the bumps land
+
+The straps take about 6% of M5, 11% of M6 and 20% of M7.
+
+Power and drop
+--------------
+
+Figures from run g4 (runs/ir_2.rst); the whole sign-off run of the final layout replaces them.
+Layout g4 has the same grid as the final layout. Power is taken at the typical
+corner (0.70 V) on the testbench's virus workload, and the drop is the static drop
+at that power.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Estimate
-   * - Block at the power virus, typical corner, 0.70 V
-     - 40 to 50 mW (about 2 W/mm2)
+     - Value
+     - Run
+   * - Block power on the virus
+     - 79.5 mW
+     - g4
    * - Of which SRAM macros
-     - 22 mW (8 payload at 2.0 mW, 4 checkpoint at 1.5 mW)
-   * - Static IR drop allowed inside the block
-     - 19 mV at 1.25 times the virus power, per rail
+     - 51.9 mW
+     - g4
+   * - Each payload SRAM
+     - 4.99 mW, from its Liberty view
+     - g4
+   * - Each checkpoint SRAM
+     - 3.00 mW (2.55 mW from its Liberty view and 0.45 mW that sign-off adds)
+     - g4
+   * - Static drop, VDD and VSS
+     - 13.2 mV and 12.3 mV
+     - g4
+   * - Limit per rail
+     - 15.2 mV at the virus power (19 mV at 1.25 times it)
+     - 
+
+The specification takes 2.0 mW for each payload SRAM and 1.5 mW for each checkpoint
+SRAM for IR, 22 mW in all, so sign-off overstates the macro load by about 30 mW and
+the drop near the macros with it. In g4 the worst VDD point is the checkpoint SRAM at
+the top of its column and the worst VSS point a payload SRAM. All power and drop
+figures rest on typical-only SRAM models and are estimates.
 
 The virus keeps every queue full, issues four uops and takes two load wakeups each
 cycle with tags that toggle every comparator, writes a checkpoint every cycle and
@@ -237,18 +387,35 @@ Scan
 The block has full scan in ``shift`` mode at 100 MHz, with 16 chains on
 ``scan_in[15:0]`` and ``scan_out[15:0]``. ``scan_en`` selects shift and opens every
 clock gate. ``test_mode`` makes the reset pins drive the internal resets directly.
-Both must be low in functional use. The AXI4-Lite registers have a chain of their
-own and the other chains hold the core registers. We expect about 590 flops in the
-longest chain, which gives about 5.9 us of shift per pattern. ``SDFHx1`` has an
-inverted output only, so data inverts along a chain. The stitch writes a chain list
-with the order of every flop, which the scan-shift simulation reads.
+Both must be low in functional use. The stitch writes a chain list with the order of
+every flop. The chains of the netlist in run netlist_sims hold 9,684 flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops in each
+   * - 0 to 13
+     - 638
+   * - 14
+     - 626
+   * - 15 (the AXI4-Lite registers)
+     - 126
+
+The longest chain gives 6.38 us of shift per pattern at 10 ns. ``SDFHx1`` has an
+inverted output only, so data inverts along a chain. A flush pattern should lead
+with 001100 on every chain, so that every flop sees both a rising and a falling edge
+whatever its polarity. The scan-shift simulation does so, followed by an LFSR pattern
+of its own on each chain.
 
 Memory BIST
 -----------
 
-BIST runs March C- over all twelve macros at once and takes about 320 ``clk`` cycles.
-It may start only when the core is idle, which needs the core's help because no
-branch may be live. The sequence is:
+BIST runs March C- over all twelve macros at once, 160 writes and 160 reads a macro.
+``BIST_STATUS`` bit 0 (busy) is set in the cycle after the one in which
+``s_axi_bvalid`` rises for the start write, and it stays set for exactly 323 ``clk``
+cycles. BIST may start only when the core is idle, which needs the core's help
+because no branch may be live. The sequence is:
 
 1. Write ``BIST_CTRL`` = 1 (``HOLD``), which holds ``uop_ready`` low.
 2. Let the core resolve or recover every branch in flight and return every load tag,
@@ -259,8 +426,8 @@ branch may be live. The sequence is:
    name the failing macros.
 5. Write ``BIST_CTRL`` = 0 to release ``uop_ready``.
 
-The macro contents are undefined after BIST. That is harmless, because no checkpoint
-is live and every queue is empty.
+A core reset stops a BIST run. The macro contents are undefined after BIST. That is
+harmless, because no checkpoint is live and every queue is empty.
 
 Hand-off views
 --------------
@@ -326,8 +493,7 @@ run again.
 The LEF has every signal pin on the edge given in the Pins section and the supply pins
 ``VDD`` (USE POWER) and ``VSS`` (USE GROUND) with their straps up to M9, where the bumps
 land. Every layer from M1 to M9 is blocked over the whole block, so the chip routes
-around it and never over it. The macros have no layout in the kit, so their cells in
-the GDS are empty and must be filled in before a chip-level DRC or LVS.
+around it and never over it.
 
 Each timing model is written in a session of its own with only that corner's cell
 libraries loaded. This keeps the slow corner's clock-to-output out of the fast model,
@@ -338,15 +504,14 @@ are counted once. The model's ``clk`` pin carries the block's clock insertion de
 balance. Only the functional mode has a model. Scan shift is timed on the netlist and
 SPEF with ``isq_shift.sdc``.
 
-The ASAP7 extraction rules hold a single model, and the flow's final report and
-sign-off extract with it as well. The two SPEF files therefore come from the same
-model and agree. We still write one per corner under the corner's name, so that a chip
+The two SPEF files come from the kit's single extraction model (see Known
+limitations). We still write one per corner under the corner's name, so that a chip
 flow reads each corner's own file and a kit with a model per corner changes only the
 model numbers in ``flow/views.mk``.
 
 Each SDC stands alone and reads into a fresh timer with the netlist and either corner's
 libraries. The block's constraints place every port delay against the mean clock
-arrival at the block's registers, which a helper of the sign-off tools works out when
+arrival at the block's registers, which a procedure of the sign-off tools works out when
 the file is read on the built clock tree. The hand-off SDC is written after that
 reading, on the routed database with both corners loaded and clocks propagated, so it
 holds the result as plain commands. Every port delay names a register clock pin as
@@ -368,3 +533,28 @@ The driving cells name no library, so the file reads at either corner.
   every net.
 - SDC: each mode's file contains no ``source``, variable or Tcl control, and a fresh
   OpenSTA session reads it at each corner without a warning or an error.
+
+Known limitations
+-----------------
+
+- The SRAM macros have typical-only timing and power views. Timing at the slow and
+  fast corners takes the typical view with a 10% derate in place of the 5% OCV, and
+  every power and drop figure is an estimate.
+- The macros have no layout in the kit, so their cells in the GDS are empty.
+  They must be filled in before a chip-level DRC or LVS.
+- The kit has one extraction rule set, which the flow and sign-off use as well.
+  ``isq_slow.spef`` and ``isq_fast.spef`` are the same extraction under two names, so
+  the wires have the same resistance and capacitance at both corners.
+- A group with a branch that follows a group with two to four branches waits in
+  rename 1 while the earlier group's snapshots are written, one a cycle, and every
+  group behind it waits too. With sources ready such groups take 7, 8 or 9 cycles
+  from taken to issue behind two, three or four branches, so the 7-cycle target is
+  missed behind three or four (*Design review*, T2).
+- ``s_axi_aclk`` works only as ``clk`` divided by two, in the phase and window given
+  under Clocks. With the pin held low or high the slave answers a read more than once
+  (*Design review*, T9). In a zero-delay simulation the pin must change after the
+  ``clk`` edge, as a nonblocking assignment on that edge makes it. A pin assigned in
+  the same step as ``clk``, before or after it, clocks the AXI4-Lite registers where
+  the pin falls (*Design review*, T1).
+- The drop figures hold only at the bump offset given under Bumps.
+- The block is not signed off until the whole sign-off run of the final layout passes.

@@ -149,7 +149,7 @@ becomes a one-hot mux, and we split the loop in roughly equal thirds.
      - 0.09
    * - Select (age matrix over 8 entries)
      - 0.30
-   * - Tag mux and tag drive across four bands
+   * - Tag mux and tag drive to all four queues
      - 0.32
    * - Compare, match OR and ready AND
      - 0.28
@@ -158,9 +158,9 @@ becomes a one-hot mux, and we split the loop in roughly equal thirds.
 
 The loop flops are LVT, because an RVT scan flop takes about 0.13 ns of
 clock-to-output and setup. Each ALU tag bit drives 5 x 4 x ``ENTRIES`` comparator inputs (160
-at 8 entries), and each load tag bit 2 x 4 x ``ENTRIES`` (64). A tag line runs about
-100 um along the spine and into every band, so it is buffered as a tree, as section
-5.4 of the same paper shows for long tag lines. An entry compares 24 tags a cycle (20
+at 8 entries), and each load tag bit 2 x 4 x ``ENTRIES`` (64). A tag line must reach
+the comparators of all four queues, so it is buffered as a tree, as section 5.4 of
+the same paper shows for long tag lines. An entry compares 24 tags a cycle (20
 against the ALU tags and 4 against the load tags), so the four queues hold 768
 8-bit comparators at 8 entries.
 
@@ -254,10 +254,10 @@ Payload SRAM columns
 
 A ``fakeregfile_32x46`` is 6.08 x 16.8 um with all its pins on one edge, on M4. Eight
 of them in one column would need 134.4 um before halos, more than the core height
-of about 117 um. We place them in two columns of four. A column needs at least 4 x
-16.8 um plus three 4 um gaps between halos (79.2 um), and in practice one pair stands
-in each queue band. The inner column (R0) faces west to
-the select spine, and the outer column is mirrored (MY) to face east toward the issue
+of 109.08 um. We place them in two columns of four. A column needs at least 4 x
+16.8 um plus three 4 um gaps between halos (79.2 um). As built, one pair stands in
+each quarter of the core's height (27.27 um), one per queue. The inner column (R0)
+faces west to the select spine, and the outer column is mirrored (MY) to face east toward the issue
 registers. Facing both columns one way would put the outer column's pins against the
 inner column's back.
 
@@ -271,28 +271,33 @@ Crossing-bus channel
 
 The bus carries 288 wires from the south edge to the north edge. They run on M5
 (0.048 um pitch) and M7 (0.064 um pitch), so that rename's outputs can cross the
-channel on M4 and M6.
+channel on M4 and M6. The two layers give 36.5 vertical tracks a micron. We set a
+fifth of them aside for the straps and let the bus fill half of the rest, so the
+channel needs 288 / (36.5 x 0.8 x 0.5) = 19.7 um. On the site grid it is 19.76 um.
+The built straps take less than that fifth (6% of M5 and 20% of M7).
 
 .. list-table::
    :header-rows: 1
 
-   * - Channel width 20 um
+   * - Channel width 19.76 um
      - M5
      - M7
      - Both
    * - Vertical tracks
-     - 416
-     - 312
-     - 728
+     - 411
+     - 308
+     - 719
    * - Pin slots at every second track
-     - 208
-     - 156
-     - 364
+     - 205
+     - 154
+     - 359
 
-The pins need 288 of the 364 slots (79%), which sets the width, and the wires then
-use 40% of the tracks. The rest serves the straps, the clock and the local wiring of
-the flops. The 288 flops (``SDFHx1``, 0.365 um2 each) take 105 um2 and are fenced at
-mid-height of the channel in a region of about 20 x 9 um.
+The pins take 288 of the 359 slots (80%), and the wires 40% of the tracks. The rest
+serves the straps, the clock and the local wiring of the flops. The fence is sized
+from the bus's cells after synthesis (84.3 um2) at 60% density, which gives 26 rows
+(7.02 um) at mid-height of the channel. After the swap to scan flops (``SDFHx1``,
+0.365 um2 each) the 288 flops take 105 um2, about three quarters of the fence, so
+hold buffers in front of them are taken out of the fence.
 
 Outline
 ~~~~~~~
@@ -308,21 +313,27 @@ its width.
 
    * - Figure
      - Planning estimate
-     - From synthesis at ``ENTRIES`` = 8
-   * - Cell area (um2)
+     - Current build, ``ENTRIES`` = 8
+   * - Cell area after synthesis (um2)
      - 8,500
-     - 7,293
+     - 7,307.5 (50,407 cells)
    * - Core area (um2)
      - 20,400
-     - 17,848
+     - 17,848 (404 rows of 3,030 sites)
    * - Core width x height (um)
      - 175 x 117
      - 163.62 x 109.08
    * - Die width x height (um)
      - core plus the kit's margin
      - 166.86 x 111.24 (18,562 um2)
+   * - Utilization at the floorplan
+     - 47%
+     - 47.0%
 
-The outline in the last column is fixed at RTL freeze.
+The floorplan script rounds the row count to an even number, which makes the core
+exactly 3:2 at 7.5 sites a row. The die adds 1.08 um above and below the core and
+1.62 um at each side, so it is 3:2 as well. The outline in the last column is fixed
+at RTL freeze.
 
 The size limit in the sign-off configuration (``cells`` = 100,000) is twice the
 50,000 target, because synthesis settings alone move the count by half. The real size
@@ -332,10 +343,35 @@ check measures.
 Clocking
 --------
 
-``clk`` enters at the north centre and has one tree. The flops of the wakeup array
-get their own leaf clusters, so that the clock buffers stay out of the tag-line
-channels. Clock gates are used throughout for wide enabled registers, each an ICG
-cell with its test enable on ``scan_en``.
+``clk`` enters at the north centre and drives one tree. Clock gates are used
+throughout for wide enabled registers, each an ICG cell with its test enable on
+``scan_en``. The tree is built with the settings below (``flow/config.mk`` and
+``flow/cts.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Leaf clusters
+     - at most 24 flops within 40 um
+     - keeps the leaf buffers among the array's flops
+   * - Skew limit
+     - 25 ps
+     - without it the builder spends skew on timing, while the port budgets count
+       from the mean arrival at the port registers
+   * - Clock wire estimate
+     - M5
+     - the platform's default of 51 ohm/um would add levels for wire that is not
+       there, since the tree routes on M4 to M7
+   * - SRAM macros
+     - on the builder's own branches
+     - hung on register leaves, one payload macro arrived 130 ps after the latest
+       flop (route_1)
+
+After the tree the constraints are read again against it, so that the port delays
+count from the built mean arrival, and setup and hold are repaired at both corners.
 
 The AXI4-Lite registers run on ``clk`` itself. A flop on ``clk`` samples the
 ``s_axi_aclk`` pin as data, and the sampled level enables a clock gate, so the gated
@@ -344,12 +380,66 @@ at ``clk`` rising edges, so each edge samples the level of the cycle before it, 
 sampled 1 means that the pin rises at the next edge. The constraints define the 450
 MHz clock ``s_axi_aclk`` as a generated clock of ``clk`` at the gate output. It is a
 branch of the ``clk`` tree and is balanced with it, and paths between the AXI4-Lite
-registers and the core registers are timed as single-cycle ``clk`` paths. Skew between the two
-clock pins at chip level costs only data margin on the sampling flop, within the
-0.389 ns input budget of that pin.
+registers and the core registers are timed as single-cycle ``clk`` paths. Skew between
+the two clock pins at chip level costs only data margin on the sampling flop, within
+the 0.389 ns input budget of that pin. On the route_3 layout sign-off measured the
+mean arrival of the AXI4-Lite registers within 1.4 ps of that of the core registers.
+On the signoff_2 layout the latency was 276 ps at SS, with 18.0 ps of clock skew and
+8.5 ps of skew at the port registers.
 
-In ``shift`` both clock pins run at 10 ns from the tester. ``scan_en`` opens every
-clock gate, the AXI4-Lite one included, so every flop shifts on ``clk``.
+In ``shift`` the tester clocks ``clk`` at 10 ns. ``scan_en`` opens every clock gate,
+the AXI4-Lite one included, so every flop shifts on ``clk`` whatever ``s_axi_aclk``
+does.
+
+Timing repair
+~~~~~~~~~~~~~
+
+Repair after the tree and on the global routes works on setup until 80 ps are left at
+the estimates (``SETUP_SLACK_MARGIN``). With no margin, the worst path of the flow's
+extracted timing read +47.6 ps in layout g4 of the third power grid, where the
+second grid's had read +65.3 ps. With the margin it read +107.3 ps in layout g4s
+(runs/ir_2.rst).
+
+Hold is repaired on the extracted, routed layout. The tree and the global routes
+repair only the misses that their estimates show (``HOLD_SLACK_MARGIN`` = 0), and
+``flow/hold_fix.tcl`` buffers the register inputs that repair leaves short, mostly
+port registers behind gated branches (route_2). The hold ECO (``flow/eco_hold.tcl``)
+then extracts the routed layout, reads the SPEF at both corners and puts one delay
+cell (HB1 to HB4, by the deficit at the fast corner) in front of each register or
+SRAM input still under 2 ps, where setup at the slow corner pays for it. It
+legalizes the cells and routes the nets it touched again, for up to three rounds.
+The 2 ps margin is the measured difference between the flow's extraction and
+sign-off's timing at the fast corner (+0.8 ps before the ECO and -0.3 ps after it).
+
+The estimates read hold within -5.5 and +6.9 ps of the extracted layout at 98% of
+the ends (hold_eco_1), so the earlier blanket margin of 20 ps padded ends that
+needed nothing. Both columns below were measured by sign-off on layouts of the same
+sources and workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (hold_eco_1)
+     - Blanket 20 ps margin
+     - ECO at 2 ps
+   * - All hold cells
+     - 7,367
+     - 1,974
+   * - Instances, final (taps and fill left out)
+     - 64,526
+     - 59,133
+   * - Virus power at TT
+     - 75.9 mW
+     - 75.3 mW
+   * - Hold at FF, ``func`` and ``shift``
+     - +14.5 ps, +14.8 ps
+     - +1.7 ps, +1.7 ps
+   * - Setup at SS, ``func``
+     - +97.0 ps
+     - +84.2 ps
+
+The hold slack at FF is small but includes the constraints' 8 ps of hold
+uncertainty.
 
 Resets
 ------
@@ -369,48 +459,84 @@ interface specification, section *Clocks and resets*.
 Floorplan
 ---------
 
-Data flows west to east and the crossing bus runs south to north. The planning widths
-below are for the 175 x 117 um estimate and scale with the final outline.
+Data flows west to east and the crossing bus runs south to north. The floorplan
+script (``flow/floorplan.py``) finds the macros and the bus cells in the netlist and
+builds the regions below. Positions are in microns from the die's lower-left corner,
+and the core starts at (1.62, 1.08).
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Width (um)
+     - x (um)
      - Contents
-   * - West
-     - 60
-     - Uop, retire and recovery registers at the edge, rename, the ready table and
-       the free list. The four checkpoint SRAMs stand in a column, mirrored (MY) so
-       that their pins face east toward the map.
+   * - West strip
+     - 1.62 to 17.62
+     - Uop, retire and recovery registers at the edge.
+   * - Checkpoint column
+     - 19.66 to 25.74
+     - The four checkpoint SRAMs, mirrored (MY) so that their pins face east toward
+       the map, 1.08 um apart and centred on the core's height (y 31.58 to 79.65).
+   * - Rename
+     - 27.74 to 56.16
+     - Rename, the ready table and the free list.
    * - Crossing-bus channel
-     - 20
-     - Bus wires on M5 and M7, its flops fenced at mid-height, its pins centred on
-       the channel (inputs south, outputs north).
+     - 56.16 to 75.92
+     - Bus wires on M5 and M7, its cells fenced in y 52.11 to 59.13, its pins
+       centred on the channel (inputs south, outputs north).
    * - Array
-     - 60
-     - Four queue bands stacked north to south, each with its dispatch buffer at its
-       west end. Selects and destination-tag flops of all four queues in a spine at
-       the east side of the array.
-   * - East
-     - 35
-     - Payload SRAMs in two columns with the 8 um channel, then the issue registers
-       and the load-tag registers at the east edge.
+     - 75.92 to 125.01
+     - The four queues with their dispatch buffers, selects and destination tags.
+   * - Payload columns
+     - 127.01 to 147.24
+     - Inner column (R0) at 127.01, an 8.07 um channel, outer column (MY) at 141.16.
+       One pair per quarter of the core's height, queue 0 north, with their lower
+       edges at y 88.13, 60.86, 33.60 and 6.34.
+   * - East strip
+     - 149.24 to 165.24
+     - Issue and load-tag registers at the edge.
+
+Every macro has a 2 um halo without rows, and a row piece shorter than 14 um beside a
+macro is dropped, because it would get no tap. The macros, the bus fence and the pin
+spans are fixed. Everything else is placed freely. Four queue bands stacked north to
+south were tried at placement and cost 160 ps of setup slack and 19,000 tracks of
+global-route overflow, because every tag line must reach all four queues (place_1).
+The placer puts the queues side by side in x with the select logic between them,
+which keeps the tag lines short, and that arrangement is kept.
 
 Pins are placed by edge as the interface specification lists them. The west and east
-edges each take about 460 signal pins on M4 and M6, and the north edge the 288 bus
-outputs, the AXI4-Lite port, ``clk`` and ``rst_n``. The south edge holds the 288 bus
-inputs and the test ports.
+edges each take about 460 signal pins on M4. The north edge takes the 288 bus
+outputs over the channel, ``clk`` and ``rst_n`` in 4 um at its centre and the
+AXI4-Lite port east of them, on M5 and M7. The south edge takes the 288 bus inputs
+and, east of the channel, the test ports.
 
 Power grid
 ----------
 
-Signals route on M1 to M7. M8 and M9 carry power from bumps on a 50 um grid over the
-whole block, alternating VDD and VSS, so the bumps of one rail are 71 to 100 um
-apart. Each rail takes at least a quarter of M8 and of M9. Sign-off feeds each rail
-where its M9 straps cross a bump's 16 um landing pad. The bump grid is aligned so
-that a bump column runs over the payload columns, and each SRAM pair lies between a
-VDD and a VSS bump of that column.
+Signals route on M2 to M7, and M1 holds the cell pins and rails. M8 and M9 carry
+power from bumps on a 50 um grid over the whole block, alternating VDD and VSS, so
+the bumps of one rail are 71 to 100 um apart. Sign-off feeds each rail where its M9
+and M8 straps cross under a bump's 16 um landing pad.
+
+Bumps
+~~~~~
+
+The block sits on the chip's bump grid with its first bump, a VDD bump, at
+(8.5, 30.5) um from its lower-left corner. Eight bumps then land on the block, in
+columns at x = 8.5, 58.5, 108.5 and 158.5 um and rows at y = 30.5 and 80.5 um. The
+floorplan script tries every offset on a 0.5 um step that keeps each pad whole on
+the block and picks the one that brings every payload pair nearest to a bump of each
+rail, 32.8 um at the worst pair. The payload columns then stand between the bump
+columns at 108.5 and 158.5 um. ``flow/bump_offset.py`` solves the M8 and M9 straps
+as a sheet for every offset on a 1 um step, with the macros at the power that
+sign-off counts. It finds the least drop at the payload SRAMs at this offset,
+14.4 mV in the top straps at the worst one (runs/ir_2.rst). The sheet model
+overstates the drop, since M7 carries current sideways too, but it ranks the
+offsets. The integration notes (*Chilaw-ISQ integration notes*, Bumps) make the
+offset a requirement on the chip.
+
+Budget
+~~~~~~
 
 The limit is 19 mV at 1.25 times the virus power. The static drop is linear in the
 current, so that is 15.2 mV at the virus power itself, which is 2.17% of the typical
@@ -421,7 +547,7 @@ corner's 0.70 V at which sign-off measures power. We split it as follows.
 
    * - Part
      - Budget (mV)
-     - Estimate (mV)
+     - Planning estimate (mV)
    * - M8 and M9, bump to strap
      - 10
      - 4.4
@@ -436,24 +562,112 @@ corner's 0.70 V at which sign-off measures power. We split it as follows.
      - 
 
 Only the total is checked (the sign-off ir check, per rail). The split guides the
-strap design.
+strap design. The drop files of sign-off give the drop at the supply pins only, so
+the split is not measured.
 
-The virus takes each 1R1W macro at 2.0 mW and each checkpoint macro at 1.5 mW (22 mW
-for the 12), and we estimate 40 to 50 mW for the block, about 2 W/mm2. At 45 mW and
-0.70 V the block draws 64 mA. Each bump of one rail serves 2 x 50\ :sup:`2` = 5,000
-um2, so it carries about 16 mA. We take the two strap layers as one sheet of :math:`R_s` = 1.6
-ohm per square for each rail (0.4 ohm per square for M9 at a quarter of its width, M8
-taken as equal). A bump fed over a pad of radius *a* = 8 um that serves a disc of
-radius *b* = 40 um then drops
-:math:`\Delta V = \frac{I R_s}{2\pi} (\ln(b/a) - \frac{1}{2}) = 4.4` mV. Fed at one point
-(*a* about 0.5 um) the same bump drops 15.5 mV, above the whole budget, which agrees
-with the 2.7% measured on a similar grid with one point a bump. The 50 um pitch
-leaves room. At a 100 um pitch each bump would carry four times the current and drop
-about 29 mV even over its pad.
+For the planning estimate we took each 1R1W macro at 2.0 mW and each checkpoint
+macro at 1.5 mW (22 mW for the 12), and 40 to 50 mW for the block, about 2 W/mm2. At
+45 mW and 0.70 V the block draws 64 mA. Each bump of one rail serves 2 x 50\ :sup:`2`
+= 5,000 um2, so it carries about 16 mA. We took the two strap layers as one sheet of
+:math:`R_s` = 1.6 ohm per square for each rail (0.4 ohm per square for M9 at a
+quarter of its width, M8 taken as equal). A bump fed over a pad of radius *a* = 8 um
+that serves a disc of radius *b* = 40 um then drops
+:math:`\Delta V = \frac{I R_s}{2\pi} (\ln(b/a) - \frac{1}{2}) = 4.4` mV. Fed at one
+point (*a* about 0.5 um) the same bump drops 15.5 mV, above the whole budget, which
+agrees with the 2.7% measured on a similar grid with one point a bump. At a 100 um
+pitch each bump would carry four times the current and drop about 29 mV even over
+its pad.
 
-The densest loads are the payload pairs (4 mW in 204 um2) and the wakeup array under
-the tag lines. Straps there are designed rather than stock, and their tracks on M5
-and M7 are counted against the tag lines' routing.
+The block came out far above that estimate. Sign-off measured 79.5 mW on the virus
+in layout g4, of which it counts 51.9 mW in the macros: 4.99 mW for each payload SRAM
+from its Liberty view, and 2.55 mW for each checkpoint SRAM from its Liberty view
+plus the 0.45 mW that the limits add (runs/ir_2.rst). A payload pair then draws
+10 mW in 204 um2, where the specification's figures give 4 mW. These figures rest on
+typical-only SRAM models and are estimates.
+
+Grids
+~~~~~
+
+Three grids were built. Each was measured by sign-off's power and drop checks on a
+full layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Straps
+     - Drop VDD / VSS (mV)
+     - Run
+   * - First
+     - M8 and M9 at 27% of each layer a rail, M7 every 10.8 um
+     - 33.5 / 33.0 at 95.6 mW
+     - ir_1
+   * - Second
+     - M8 and M9 2.0 um at 4.8 um (42% a rail), M7 every 5.4 um
+     - 20.6 / 21.2 at 95.8 mW
+     - ir_1, signoff_2
+   * - Second, limits without the double count of payload power
+     - as above
+     - 17.3 / 17.0 at 79.8 mW
+     - ir_2
+   * - Third (layout g4)
+     - as above, M5 every 5.4 um, denser M5 and M6 over the payload SRAMs, a second
+       M7 strap of each rail over each payload SRAM
+     - 13.2 / 12.3 at 79.5 mW
+     - ir_2
+
+The second grid left its worst drop in two places. The rows just east of the outer
+payload SRAMs start at the macro halo, and their 18 nm M1 and M2 rails ran up to
+10 um to their first M5 strap. Over each payload SRAM a single M7 strap of each rail
+crossed three M6 straps, so about 4.3 mA a macro went down through three M6-to-M7
+vias. The third grid answers both:
+
+- M5 every 5.4 um over the whole core, in place of 10.8 um. This halves the longest
+  rail run and doubles the via stacks, and it took both rails under the limit.
+- A macro grid over each payload SRAM, with M5 every 0.768 um reaching every M4 rail
+  pair of the macro and M6 every 2.7 um, twice as dense as over the core.
+- A second M7 strap of each rail over each payload SRAM, midway between the core's.
+  The second M7 straps over the whole payload columns (layout g3) cut the loop slack
+  from +102.3 to +45.7 ps, so they stand over the macros only (+70.0 ps in g3b,
+  +106.7 ps in g4 with the M5 straps).
+- Over each checkpoint SRAM, M5 every 1.536 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Strap width (um)
+     - Pitch per rail (um)
+     - Where
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - 0.12
+     - 5.4, 0.768 over payload SRAMs, 1.536 over checkpoint SRAMs
+     - whole core
+   * - M6
+     - 0.288
+     - 5.4, 2.7 over payload SRAMs
+     - whole core
+   * - M7
+     - 0.544
+     - 5.4, and a second strap over each payload SRAM
+     - whole core
+   * - M8, M9
+     - 2.0
+     - 4.8
+     - whole block
+
+The stock via arrays break the cut spacing of V6 and V8, so those two connections
+use a wider cut pitch (0.078 and 0.114 um). The straps take about 6% of M5 (3% in the
+second grid), 11% of M6 and 20% of M7. M5 and M7 carry the tag lines north and south,
+and in g4 they kept 94% and 98% of their global-route capacity. The loop kept its
+slack (+106.7 ps in g4). The worst setup paths elsewhere lost up to 25 ps, which the
+setup margin of repair won back (Timing repair). In g4 the worst VDD point is the
+checkpoint SRAM at the top of its column, which has no stacks of its own, and the
+worst VSS point a payload SRAM. Stacks over the checkpoint SRAMs were not tried.
 
 Test
 ----
@@ -475,7 +689,7 @@ unload overlapped.
 
    * - Figure
      - Planning estimate
-     - From the stitch
+     - From the stitch (netlist_sims)
    * - Scan flops
      - 9,000
      - 9,684

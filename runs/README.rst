@@ -98,6 +98,34 @@ figure. The record of each run, with its cause and fix, is the file of its name.
      - 0
      - not run
      - -
+   * - hold_eco_1 (hold ECO, second grid)
+     - GDS, partial sign-off
+     - +84.2
+     - 0
+     - +1.7 (FF, both modes)
+     - 0
+     - not run
+     - 8,788
+   * - ir_2, g4 (third grid)
+     - GDS, sign-off power and drop
+     - +47.6 (flow)
+     - -
+     - -
+     - 0
+     - not run
+     - -
+   * - ir_2, g4s (third grid, setup margin 80 ps)
+     - GDS, partial sign-off
+     - +117.3
+     - 0
+     - +3.2 (FF, both modes)
+     - 0
+     - not run
+     - 8,979
 
-The drop of ir_1 fell from 33.5 to 21.2 mV with the second grid. The cell area of route_3 is the flow's figure; signoff_1 counts cells without
+The drop of ir_1 fell from 33.5 to 21.2 mV with the second grid. With the changed
+limits, ir_2 measured the second grid at 17.3 mV and the third grid (g4) at 13.2 mV;
+g4s, the same grid with repair to a setup margin of 80 ps, measured 13.2 mV on VDD
+and 12.3 mV on VSS in its partial sign-off run (slack, clocks aside, and every layout
+check). The cell area of route_3 is the flow's figure; signoff_1 counts cells without
 taps, fill and decap.
