@@ -126,6 +126,5 @@ figure. The record of each run, with its cause and fix, is the file of its name.
 The drop of ir_1 fell from 33.5 to 21.2 mV with the second grid. With the changed
 limits, ir_2 measured the second grid at 17.3 mV and the third grid (g4) at 13.2 mV;
 g4s, the same grid with repair to a setup margin of 80 ps, measured 13.2 mV on VDD
-and 12.3 mV on VSS in its partial sign-off run (slack, clocks aside, and every layout
-check). The cell area of route_3 is the flow's figure; signoff_1 counts cells without
+and 12.3 mV on VSS in its partial sign-off run of the timing, power and layout checks. The cell area of route_3 is the flow's figure; signoff_1 counts cells without
 taps, fill and decap.
