@@ -10,7 +10,8 @@ FLOW_STAMPS := $(FLOW_DIR)/stamps
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/isq_flow.sdc
 FUNC_SDC := constraints/isq_func.sdc
-FLOW_CORES ?= 6
+# Runs repeat exactly at a fixed thread count, and the signed-off layout was made with 8.
+FLOW_CORES ?= 8
 FLOW_SEED ?= 1
 
 # Libraries of the corners that the reports and views time. The macros have a
