@@ -51,8 +51,9 @@ For chip timing this means:
   reset beyond this window.
 
 The chip's clock tree must balance the block's insertion delay from the ``clk`` pin,
-which the hand-off timing models carry. On the layout of run signoff_2 it was 276 ps
-at the slow corner, with 8.5 ps of skew over the port registers.
+which the hand-off timing models carry. On the final layout (run signoff_3) the mean
+arrival at the registers is 289.5 ps at the slow corner, with 18.5 ps of skew and
+8.0 ps of port skew.
 
 Resets
 ------
@@ -340,41 +341,32 @@ The straps take about 6% of M5, 11% of M6 and 20% of M7.
 Power and drop
 --------------
 
-Figures from run g4 (runs/ir_2.rst); the whole sign-off run of the final layout replaces them.
-Layout g4 has the same grid as the final layout. Power is taken at the typical
-corner (0.70 V) on the testbench's virus workload, and the drop is the static drop
-at that power.
+The figures come from the whole sign-off run of the final layout, signoff_3
+(runs/signoff_3.rst). Power is taken at the typical corner (0.70 V) on the
+testbench's virus workload, and the drop is the static drop at that power.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
    * - Block power on the virus
-     - 79.5 mW
-     - g4
-   * - Of which SRAM macros
-     - 51.9 mW
-     - g4
+     - 79.6 mW (clock 4.3, sequential 9.7, combinational 13.7, macros 51.9)
    * - Each payload SRAM
      - 4.99 mW, from its Liberty view
-     - g4
    * - Each checkpoint SRAM
      - 3.00 mW (2.55 mW from its Liberty view and 0.45 mW that sign-off adds)
-     - g4
    * - Static drop, VDD and VSS
-     - 13.2 mV and 12.3 mV
-     - g4
-   * - Limit per rail
-     - 15.2 mV at the virus power (19 mV at 1.25 times it)
-     - 
+     - 13.2 mV and 12.3 mV, against 15.2 mV
+   * - Static drop at 1.25 times the power, VDD and VSS
+     - 16.5 mV and 15.4 mV, against 19 mV (scripts/ir_margin.py)
 
 The specification takes 2.0 mW for each payload SRAM and 1.5 mW for each checkpoint
 SRAM for IR, 22 mW in all, so sign-off overstates the macro load by about 30 mW and
-the drop near the macros with it. In g4 the worst VDD point is the checkpoint SRAM at
-the top of its column and the worst VSS point a payload SRAM. All power and drop
-figures rest on typical-only SRAM models and are estimates.
+the drop near the macros with it. The worst VDD point is the checkpoint SRAM at the
+top of its column and the worst VSS point a payload SRAM (runs/ir_VDD.png,
+runs/ir_VSS.png). All power and drop figures rest on typical-only SRAM models and are
+estimates.
 
 The virus keeps every queue full, issues four uops and takes two load wakeups each
 cycle with tags that toggle every comparator, writes a checkpoint every cycle and

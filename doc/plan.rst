@@ -581,7 +581,9 @@ its pad.
 The block came out far above that estimate. Sign-off measured 79.5 mW on the virus
 in layout g4, of which it counts 51.9 mW in the macros: 4.99 mW for each payload SRAM
 from its Liberty view, and 2.55 mW for each checkpoint SRAM from its Liberty view
-plus the 0.45 mW that the limits add (runs/ir_2.rst). A payload pair then draws
+plus the 0.45 mW that the limits add (runs/ir_2.rst). The whole run of the final
+layout, signoff_3, measured 79.6 mW and a drop of 13.2 mV on VDD and 12.3 mV on VSS
+(runs/signoff_3.rst). A payload pair then draws
 10 mW in 204 um2, where the specification's figures give 4 mW. These figures rest on
 typical-only SRAM models and are estimates.
 
