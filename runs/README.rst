@@ -122,6 +122,22 @@ figure. The record of each run, with its cause and fix, is the file of its name.
      - 0
      - not run
      - 8,979
+   * - signoff_3 (third grid, whole run)
+     - whole sign-off, SIGNOFF PASS
+     - +117.3
+     - 0
+     - +3.2 (FF, both modes)
+     - 0
+     - pass (stock rules only)
+     - 8,979
+   * - release_1 (release bars, release 1.0)
+     - whole sign-off, SIGNOFF PASS
+     - +117.3
+     - 0
+     - +3.2 (FF, both modes)
+     - 0
+     - pass (stock rules only)
+     - 8,979
 
 The drop of ir_1 fell from 33.5 to 21.2 mV with the second grid. With the changed
 limits, ir_2 measured the second grid at 17.3 mV and the third grid (g4) at 13.2 mV;
