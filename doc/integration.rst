@@ -549,4 +549,5 @@ Known limitations
   the same step as ``clk``, before or after it, clocks the AXI4-Lite registers where
   the pin falls (*Design review*, T1).
 - The drop figures hold only at the bump offset given under Bumps.
-- The block is not signed off until the whole sign-off run of the final layout passes.
+- The sign-off of the final layout (runs signoff_3 and release_1) rests on these
+  views and on the bump offset above.
