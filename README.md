@@ -17,13 +17,16 @@ at the east edge.
 ## Release 1.0
 
 Release 1.0 is commit 80057aa, and its figures come from that commit. **The block is
-signed off**: the release run of the sign-off command (`signoff run
-signoff/isq.toml --release`, runs/release_1.rst) gave SIGNOFF PASS, with 29 checks
-passed and none open, on the layout that `make signoff` built from a clean checkout
-of commit 8966348 (runs/signoff_3.rst). The figures below come from the release run
-unless the row names another. Power and drop rest on typical-only SRAM views and are
-estimates. Three runs of the review testbench still miss (see Status), and the
-release bars do not count them.
+not signed off against every target.** The release run of the sign-off command
+(`signoff run signoff/isq.toml --release`, runs/release_1.rst) gave SIGNOFF PASS,
+with 29 checks passed and none open, on the layout that `make signoff` built from a
+clean checkout of commit 8966348 (runs/signoff_3.rst). `make signoff` still ends with
+an error, because three runs of the review testbench miss: the 7-cycle latency
+behind groups with three or four branches (T2), a held `s_axi_aclk` pin (T9) and the
+pin changing in the same simulation step as `clk` (T1). They stand in
+signoff/pending as the project's own rows. The figures below come from the release
+run unless the row names another. Power and drop rest on typical-only SRAM views and
+are estimates.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
