@@ -65,6 +65,7 @@ FORCE:
 -include flow/flow.mk
 include tools/tools.mk
 include scripts/checks.mk
+include eco/eco1.mk
 
 # TARGETS
 .PHONY: synth equivalence ci signoff clean
@@ -88,6 +89,8 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
+	$(MAKE) eco1-source
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_eco1
 
 ci-layout:
 	$(MAKE) place

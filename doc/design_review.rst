@@ -384,3 +384,117 @@ to fail on a bad input: ``+test=axi_phase +inject=early`` moves the pin 20 ps ah
 the ``clk`` edge, ``+test=held_recovery +inject=early_path`` offers the path after a
 recovery already in *R*, and ``+test=nonspec_reuse +inject=remove_x`` recovers the
 old *n* while X waits. These runs are not in the sign-off list.
+
+Review of ECO 1
+---------------
+
+ECO 1 changes the rule for ``uop_ready`` and the clocking of the AXI4-Lite slave
+(*Chilaw-ISQ plan*, Snapshot room and Clocking). Before the patch was written, its
+description was reviewed against the requirements, the plan and the interface
+specification alone, with the cases worked by hand and in small models of the
+review's own. The rule for ``uop_ready`` was checked on every offer sequence of up to
+7 cycles with 0 to 4 branches a group, and on 200,000 random ones, and no taken
+group waited more than one cycle for snapshots. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 30 30
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix and run
+     - Result
+   * - U1
+     - The pin stops low for an odd number of extra cycles, so that it starts again
+       in the other phase, while ``s_axi_bvalid`` waits and ``s_axi_bready`` is high.
+       The slave takes the response at the first edge where the pin does not rise, so
+       at the next real edge the master sees ``s_axi_bvalid`` low with no handshake.
+       The same holds for R.
+     - serious
+     - No fix in the design: before the edge the block cannot tell a stopped pin
+       from a rising one, and a response's valid must fall at the edge that takes it.
+       The integration notes allow a low stop only while the slave is idle. The
+       planned restore of such a response was left out, since it cannot reach the
+       master before its next edge. Run test=axi_stopped_busy.
+     - test=axi_stopped_busy fails, and stays in as a listed miss: of eight low
+       stops with a write or read response waiting, two gave the master one
+       response. In the others the response was never seen at a rising edge, or its
+       valid fell without a handshake.
+   * - U2
+     - A request taken at one edge and another at the next both arrive before the
+       slave acts on the first, so one place per channel beside the recording
+       register overflowed when the first waited (a response waiting, or a write
+       address without its data).
+     - serious
+     - A confirmed request that finds its held register full stays in the recording
+       register, which is not written again, and ready is low while either place is
+       full. Run test=axi_two_requests.
+     - test=axi_two_requests passes: three reads behind a held write response and
+       three writes behind two addresses, each answered once, in order and with the
+       right data. It fails on a slave whose ready ignores the held register.
+   * - U3
+     - While the pin is held low the AXI4-Lite registers are clocked at every
+       ``clk`` edge, where timing checks them at 2.222 ns.
+     - serious
+     - With a low stop only while the slave is idle, no register but the recording
+       registers changes at these edges, and those take the master's outputs, which
+       do not change while its clock is stopped. test=axi_stopped checks that no
+       output changes.
+     - test=axi_stopped passes (no output change and one response with the pin held
+       low and high).
+   * - U4
+     - A held request could start after a response handshake that the pin never
+       confirmed, and its response would then replace the first one.
+     - serious
+     - As for U1: excluded by the idle rule for low stops, and no response handshake
+       is ever undone. Run test=axi_stopped_busy.
+     - As U1.
+   * - U5
+     - The AXI4-Lite reset synchronizer runs on the gated clock, so a reset pulse
+       inside a high stop is never seen, and during a low stop it acts at edges that
+       are not real.
+     - minor
+     - The specification and integration notes now say that ``s_axi_aresetn`` acts
+       only at AXI4-Lite edges.
+     - Not run.
+   * - U6
+     - The specification did not give the new ``uop_ready`` rule with its cases, nor
+       say that ``uop_ready`` can also be low in *R* + 1, that ``HOLD`` cleared can
+       be followed by up to two low cycles, and that rename holds a branch group
+       while two or more snapshots wait, not one.
+     - minor
+     - The rule, a table of cases and these statements are now in the specification
+       (Taking uops, Recovery).
+     - test=branch_latency, test=ready_timing and test=snapshot_drop pass.
+   * - U7
+     - The snapshot count for ``uop_ready`` took the recovery and its live lookup,
+       which lengthens the new path for nothing, since a recovery holds
+       ``uop_ready`` low in that cycle anyway.
+     - minor
+     - The count leaves out reset and recovery.
+     - Timing of the ECO layout (runs/eco1_1.rst).
+   * - U8
+     - A recovery of a checkpoint that is not live takes the SRAM port while one
+       snapshot waits. If rename then loaded the next group's snapshots, the waiting
+       one would be lost.
+     - question
+     - Rename already holds a group with a branch while one snapshot waits and a
+       recovery takes the port. The specification now says so.
+     - test=snapshot_drop (a recovery that names no live checkpoint while snapshots
+       wait) passes.
+   * - U9
+     - The same-time-step case (T1) stays a race, now at the clock gate's latch.
+     - question
+     - None. The run is not changed.
+     - test=axi_same_step still fails (T1).
+
+Two review runs changed with the rule, and both were seen to fail on release 1.0's
+RTL. test=snapshot_drop offered P and Q with four branches two cycles apart, which
+``uop_ready`` no longer allows, so it now expects P in *R* - 5. Where a recovery of a
+checkpoint that is not live comes in the first write cycle of four snapshots, it
+expects ``uop_ready`` low in *R* + 2 and high in *R* + 3. The main testbench's check
+that a held write address or data word keeps its ready low now starts at the edge
+after the one that took it, and it fails on a slave whose ready ignores the held
+register.
+

@@ -27,18 +27,33 @@ Clocks
        reaches the pin 0 to 0.389 ns (35% of the core period) after the ``clk``
        edge that it belongs to.
 
-The block has one clock tree, from ``clk``. A flop on ``clk`` samples the
-``s_axi_aclk`` pin, and the sampled level enables the clock gate of the AXI4-Lite
-registers. These registers are thus clocked by ``clk`` on exactly the edges where
-``s_axi_aclk`` rises. The block's constraints call the gated clock ``s_axi_aclk`` and
-define it as a generated clock of ``clk``.
+The block has one clock tree, from ``clk``. The level of the ``s_axi_aclk`` pin
+enables the clock gate of the AXI4-Lite registers, so these registers are clocked by
+``clk`` on exactly the edges where ``s_axi_aclk`` rises. A flop on ``clk`` also
+samples the pin, and the slave acts on a request only once that flop shows that the
+edge which took it was a rising edge of the pin. The block's constraints call the
+gated clock ``s_axi_aclk`` and define it as a generated clock of ``clk``.
 
-The ``s_axi_aclk`` pin is legal only as the table gives it, ``clk`` divided by two
-in that phase, with each edge 0 to 0.389 ns after its ``clk`` edge. Like every
+While it runs, the ``s_axi_aclk`` pin must be ``clk`` divided by two, rising with a
+``clk`` rising edge, with each edge 0 to 0.389 ns after its ``clk`` edge. Like every
 port delay, the window counts from the mean ``clk`` arrival at the block's
-registers. A stopped pin, a pin divided by any other ratio and a pin edge outside the
-window are outside the specification, because the AXI4-Lite registers are then
-clocked on the wrong edges.
+registers. The pin may stop:
+
+- High, after a rising edge, at any time and for any number of ``clk`` cycles. No
+  request is taken or answered and no AXI4-Lite output changes until the pin rises
+  again.
+- Low, after a falling edge, only while the slave is idle: no response waiting
+  (``s_axi_bvalid`` and ``s_axi_rvalid`` low) and no request taken at the last rising
+  edge or still held. No request is then taken or answered and no output changes. A
+  low stop with a response waiting can lose the response or make its valid fall
+  before the master has taken it, because the block cannot tell a rising edge from
+  a stopped pin before the edge (*Design review*, U1).
+
+The pin may start again in either phase of ``clk``, and the first rising edge is an
+AXI4-Lite edge as usual. A pin divided by any other ratio and a pin edge outside the
+window are outside the specification. ``s_axi_aresetn`` acts only at AXI4-Lite edges,
+so a reset pulse that falls wholly inside a high stop is not seen. Release 1.0
+needed a pin that never stops (findings T9 and U1 to U5).
 
 For chip timing this means:
 
@@ -537,17 +552,16 @@ Known limitations
 - The kit has one extraction rule set, which the flow and sign-off use as well.
   ``isq_slow.spef`` and ``isq_fast.spef`` are the same extraction under two names, so
   the wires have the same resistance and capacitance at both corners.
-- A group with a branch that follows a group with two to four branches waits in
-  rename 1 while the earlier group's snapshots are written, one a cycle, and every
-  group behind it waits too. With sources ready such groups take 7, 8 or 9 cycles
-  from taken to issue behind two, three or four branches, so the 7-cycle target is
-  missed behind three or four (*Design review*, T2).
-- ``s_axi_aclk`` works only as ``clk`` divided by two, in the phase and window given
-  under Clocks. With the pin held low or high the slave answers a read more than once
-  (*Design review*, T9). In a zero-delay simulation the pin must change after the
-  ``clk`` edge, as a nonblocking assignment on that edge makes it. A pin assigned in
-  the same step as ``clk``, before or after it, clocks the AXI4-Lite registers where
-  the pin falls (*Design review*, T1).
+- After a group with three or four branches, ``uop_ready`` is low for one or two
+  cycles, whatever the next group holds, so that no taken uop waits more than one
+  cycle for snapshot writes. With one to four branches a group the block issues 1.60
+  uops a cycle. Release 1.0 took such groups at once and held them up to 9 cycles
+  (*Design review*, T2).
+- ``s_axi_aclk`` may stop low only while the slave is idle (Clocks). In a zero-delay
+  simulation the pin must change after the ``clk`` edge, as a nonblocking assignment
+  on that edge makes it. A pin assigned in the same step as ``clk`` races with the
+  clock gate's latch, and the AXI4-Lite registers then miss edges (*Design review*,
+  T1).
 - The drop figures hold only at the bump offset given under Bumps.
 - The sign-off of the final layout (runs signoff_3 and release_1) rests on these
   views and on the bump offset above.

@@ -25,10 +25,13 @@ Clocks and resets
    * - ``s_axi_aclk``
      - in
      - The AXI4-Lite clock, 2.222 ns, divided from ``clk`` at chip level and rising
-       with a rising edge of ``clk``. It is sampled as data by a flop on ``clk``, and
-       the sampled phase enables the clock gate that clocks the AXI4-Lite registers.
-       These registers are therefore clocked by ``clk`` on exactly the edges where
-       ``s_axi_aclk`` rises, and skew between the two pins costs only data margin.
+       with a rising edge of ``clk``. Its level enables the clock gate that clocks the
+       AXI4-Lite registers: a ``clk`` edge passes the gate when the pin is low in the
+       cycle before it. While the pin runs, these registers are therefore clocked by
+       ``clk`` on exactly the edges where ``s_axi_aclk`` rises, and skew between the two
+       pins costs only data margin. A flop on ``clk`` also samples the pin, so that the
+       slave acts on a request only once the edge that took it is known to have been a
+       rising edge of the pin (Registers).
    * - ``s_axi_aresetn``
      - in
      - AXI4-Lite reset, active low, asynchronous at the pin, synchronized by two
@@ -305,17 +308,55 @@ A group is taken in a cycle where ``uop_ready`` is high. Every slot whose
 order. Empty slots may sit anywhere in a group. The uop in slot *i* always goes to
 queue *i* and leaves on issue port *i*.
 
-``uop_ready`` is registered and never depends on the group offered in the same
-cycle. Behind the input register the block has a second group register, so a group
-taken while rename stalls waits there. A cycle with no ``uop_valid`` bit set takes
-nothing, and leaves the second register empty. ``uop_ready`` is low in a cycle when
-that second register is full, while the core is in reset, while BIST runs or
-``BIST_CTRL.HOLD`` is set, and in the second cycle after a recovery. Groups taken
-before ``HOLD`` acts are renamed and leave as usual. Rename stalls a group while a
-queue that it needs has no credit, while the free list holds fewer tags than the
-group writes, while fewer checkpoints are free than the group has branches, or while
-the checkpoint writes of an earlier group are still pending and this group has a
-branch.
+``uop_ready`` comes from a flop. Its next state depends on the block's state and on
+the ``uop_valid`` bits and the branch bits of the group offered in the same cycle,
+never combinationally on the offered group. Behind the input register the block has
+a second group register, so a group taken while rename stalls waits there. A cycle
+with no ``uop_valid`` bit set takes nothing, and leaves the second register empty.
+``uop_ready`` is low in a cycle when that second register is full, while the core is
+in reset, while BIST runs or ``BIST_CTRL.HOLD`` is set, in the second cycle after a
+recovery, and while a group taken in it could not be renamed in time for lack of
+snapshot writes (below). Groups taken before ``HOLD`` acts are renamed and leave as
+usual. Rename stalls a group while a queue that it needs has no credit, while the
+free list holds fewer tags than the group writes, while fewer checkpoints are free
+than the group has branches, or, if this group has a branch, while two or more
+snapshots of earlier groups wait to be written, or one waits in a cycle in which a
+recovery takes the SRAM port.
+
+Snapshot room. The checkpoint SRAMs write one snapshot a cycle, so a group with *b*
+branches renamed in cycle *r* leaves snapshots waiting in cycles *r* + 1 to *r* + *b*,
+and rename holds the next group with a branch until at most one is left. For
+``uop_ready`` in cycle *t* + 1, let *p* be the number of snapshots waiting in *t* + 1
+and *k* the number of branches of the group that waits unrenamed in the input
+register in *t* + 1 (the group of the second register, the group taken in *t*, or the
+group that rename did not take in *t*; 0 if there is none). ``uop_ready`` is high in
+*t* + 1 only if max(*p* - 1, 0) + *k* is at most 2. A group taken in *t* + 1 is then
+renamed by *t* + 3, one cycle late at most. A group without branches is never held
+by this rule, but it cannot be told apart before it is taken, so ``uop_ready``
+follows the rule whatever the next group holds. Into an empty block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups taken (branches each)
+     - ``uop_ready`` in the cycles after the first group is taken
+   * - 4, then any
+     - low, low, high
+   * - 3, then any
+     - low, high
+   * - 2, then 2
+     - high, low, high
+   * - 2, then 3
+     - high, low, low, high
+   * - 3, then 2 as soon as ``uop_ready`` allows
+     - low, high, low, high
+   * - 0 or 1 in every cycle
+     - high in every cycle
+
+With one branch a group, groups are taken in every cycle. With one to four branches
+a group in turn (2.5 a group on average), the block takes a group every 2.5 cycles
+and issues 1.60 uops a cycle, which is the bound that one snapshot write a cycle
+sets (branch-dense run, ``test=branch_dense``).
 
 A group held in rename 1 is renamed in the cycle given below once the last of its
 stall causes has ended, and its ready uops can then leave five cycles later.
@@ -335,7 +376,8 @@ stall causes has ended, and its ready uops can then leave five cycles later.
      - *t* + 3
 
 ``uop_ready`` follows a write of ``HOLD`` in the cycle after the one in which
-``s_axi_bvalid`` rises for it.
+``s_axi_bvalid`` rises for it. When ``HOLD`` is cleared, snapshot room can keep it
+low for up to two more cycles.
 
 Rename
 ~~~~~~
@@ -404,7 +446,10 @@ Cycles are counted from the cycle in which a group is taken (cycle 0).
 These latencies hold exactly when nothing stalls:
 
 - A uop taken in cycle 0 whose sources are ready, and which is the oldest ready uop
-  of its queue in cycle 4, has ``issue_valid`` high in cycle 6.
+  of its queue in cycle 4, has ``issue_valid`` high in cycle 6, or in cycle 7 when
+  rename held it one cycle for snapshot writes. With sources ready and queues with
+  room, no uop waits longer. A recovery that names a checkpoint that is not live can
+  add one more cycle, because it takes the SRAM port for a cycle (Recovery).
 - A ``fast`` producer that leaves in cycle *t* lets a consumer that is already in a
   queue, or in the same or the next group, leave in cycle *t* + 1.
 - A tag that arrives on ``load_tag`` in cycle *L* lets a waiting consumer leave in
@@ -448,11 +493,14 @@ Recovery
 
 ``recover_valid`` in cycle *R* names the checkpoint *c* of a mispredicted branch.
 
-- If *c* is not live, the recovery is ignored.
+- If *c* is not live, the recovery is ignored, except that it takes the SRAM port in
+  *R* + 1, so snapshot writes waiting then slip by a cycle.
 - Groups taken in cycles *R* and *R* + 1 are dropped, with everything in the rename
   and dispatch stages. A group taken earlier that still waits in the input register
   or the second group register is dropped too, and snapshots of dropped groups that
-  still wait to be written are never written. ``uop_ready`` is low in *R* + 2.
+  still wait to be written are never written. ``uop_ready`` is low in *R* + 2, and
+  also in *R* + 1 if snapshot room holds it, for example after a group with three or
+  four branches taken in *R*.
   Groups taken from *R* + 3 on are renamed from the map and free-list head of
   checkpoint *c*.
 - Uops younger than the branch that wait in the dispatch buffers or the queues are
@@ -517,9 +565,40 @@ Requests that meet
 Registers
 ---------
 
-The AXI4-Lite slave holds one write address, one write data word and one read
-address. Once the write address or data has been taken, ``s_axi_awready`` or
-``s_axi_wready`` stays low until both have been taken and the write has started.
+An AXI4-Lite edge is a ``clk`` edge that the AXI4-Lite clock gate passes, which is
+every edge that follows a cycle with ``s_axi_aclk`` low. While the pin runs these are
+exactly its rising edges.
+
+The AXI4-Lite slave records each request handshake (``awvalid`` with ``awready``,
+``wvalid`` with ``wready``, ``arvalid`` with ``arready``) at the edge that takes it,
+and acts on it at the next AXI4-Lite edge, and only if that edge shows the pin to
+have risen at the first. So that a request taken at one edge and another at the next
+both find room, each request channel has two places: a held register and the
+register that recorded it. A channel's ready output is low while its held register
+holds a request or a request that the slave has acted on waits in the recording
+register. It therefore stays high at the edge that takes a request and falls at the
+next edge if the request is held then.
+
+At the edge where the slave acts on a request, a write starts once its address and
+data have both been taken, and a read starts if no part of a write is held or acted
+on at that edge, so a write and a read that meet go write first. A start needs no
+response to be waiting before that edge: the access is made and ``s_axi_bvalid`` or
+``s_axi_rvalid`` rises at that edge, so a request taken at edge *n* is answered at
+edge *n* + 1. A request that finds a response waiting stays held and starts at the
+edge after the one at which the response is taken. A response is taken at the edge
+where its ready is seen with it, and its valid falls there.
+
+While ``s_axi_aclk`` is held high the AXI4-Lite registers get no clock, so no request
+is taken or answered and no output changes. While it is held low every ``clk`` edge
+is an AXI4-Lite edge, but none of them shows a rising pin, so each request recorded
+at them is dropped. If the slave was idle when the pin stopped (no response waiting
+and no request taken at the last rising edge or held), nothing is then answered and
+no output changes. A response that waits with its ready high when the pin stops low
+is taken at the first held edge, which the master never sees, so the integration
+notes allow a low stop only when the slave is idle. After either stop, the first
+rising edge of the pin is an AXI4-Lite edge as usual, in either phase of ``clk``.
+``s_axi_aresetn`` is synchronized on the AXI4-Lite clock, so during a low stop it acts
+at the held edges, and a pulse that ends within a high stop is not seen.
 
 The AXI4-Lite slave decodes a 12-bit byte address. Registers are 32 bits wide. An
 unmapped address answers DECERR. A write to a read-only register answers SLVERR

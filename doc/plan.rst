@@ -93,8 +93,53 @@ The checkpoint SRAMs take one write a cycle, so the second to fourth snapshots w
 and are written in cycles 3 to 5. The snapshot buffer holds the map and free-list
 head from before the group and the group's destinations, so each snapshot is formed
 in flops as it is written. Rename stalls a following group that has a branch while
-writes are pending. A recovery can never name a pending snapshot, because its branch
-leaves in cycle 6 at the earliest, after the last pending write in cycle 5.
+two or more writes are pending. A recovery can never name a pending snapshot,
+because its branch leaves in cycle 6 at the earliest, after the last pending write
+in cycle 5.
+
+Snapshot room
+~~~~~~~~~~~~~
+
+In release 1.0 the stall above made a group behind a group with three or four
+branches leave in cycle 8 or 9, and every group behind it waited as long (finding
+T2). Snapshots come at one a cycle, so a group with *b* branches renamed in cycle *r*
+keeps the port until *r* + *b* - 1, and the next group with a branch can be renamed
+in *r* + *b* at the earliest. A group taken in cycle *t* is renamed in *t* + 1 when
+nothing stalls, and it still leaves within 7 cycles if it is renamed by *t* + 2.
+
+We looked at two ways to keep every taken group within that one cycle of slack:
+
+- A deeper snapshot buffer lets rename go on while snapshots wait. Under a stream of
+  branch-dense groups the backlog still grows by up to three a group, so
+  ``uop_ready`` must fall once the buffer fills, and snapshots that wait longer than
+  five cycles can be named by a recovery, so the recovery would have to read the
+  buffer as well as the SRAMs. It costs a second 161-bit group snapshot and the
+  recovery path.
+- Holding ``uop_ready`` low while a group taken next could not be renamed in time.
+  The SRAMs, the snapshot buffer and rename stay as they are, and the branch-dense
+  throughput is the same, because one write a cycle bounds it either way.
+
+We chose the second, which adds about 60 cells. For ``uop_ready`` in cycle *t* + 1, a
+group taken then is renamed in *t* + 2 at the earliest and must be renamed by *t* + 3.
+Every group in front of it is renamed by *t* + 2, by the same rule one cycle earlier,
+so only the port can hold it longer. With *p* snapshots waiting in *t* + 1, the port
+takes a new group with a branch from *t* + 1 + max(*p* - 1, 0). One group at most
+can wait unrenamed in the input register then, since ``uop_ready`` is already low
+when both group registers fill, and its *k* branches push that point *k* cycles
+later. So ``uop_ready`` is high in *t* + 1 only when max(*p* - 1, 0) + *k* is at most
+2. The next state needs the branch bits of the group offered in *t*, which arrive
+0.500 ns into the cycle and pass a 4-bit count, a 3-bit add and a compare before the
+``uop_ready`` flop in the input stage. Reset and recovery are left out of *p*, since
+both hold ``uop_ready`` low in *t* + 1 anyway, to keep the recovery lookup off that
+path.
+
+A group without branches behind a group with four branches also waits for
+``uop_ready``, because the rule cannot see its branches before it is taken. With one
+branch a group the rule never acts, so the virus keeps 4.00 issues a cycle. With one
+to four branches a group in turn, the branch-dense run issues 1.60 uops a cycle with
+the rule and 1.599 without it (``test=branch_dense``): 2.5 snapshots a group at one a
+cycle allow 4 / 2.5 = 1.6. A recovery that names a checkpoint that is not live still
+takes the port for a cycle and can add one cycle to a group taken just before it.
 
 Units
 -----
@@ -203,7 +248,7 @@ clock-to-output, at the slow corner with 5% derate.
      - ``clk``
      - 0.445
      - 0.631
-   * - ``s_axi_aclk`` in (sampled as data)
+   * - ``s_axi_aclk`` in (clock-gate enable, sampled as data)
      - ``clk``
      - 0.389 (35%)
      - 0.687
@@ -373,12 +418,12 @@ throughout for wide enabled registers, each an ICG cell with its test enable on
 After the tree the constraints are read again against it, so that the port delays
 count from the built mean arrival, and setup and hold are repaired at both corners.
 
-The AXI4-Lite registers run on ``clk`` itself. A flop on ``clk`` samples the
-``s_axi_aclk`` pin as data, and the sampled level enables a clock gate, so the gated
-clock pulses on exactly the ``clk`` edges where ``s_axi_aclk`` rises. The pin changes
-at ``clk`` rising edges, so each edge samples the level of the cycle before it, and a
-sampled 1 means that the pin rises at the next edge. The constraints define the 450
-MHz clock ``s_axi_aclk`` as a generated clock of ``clk`` at the gate output. It is a
+The AXI4-Lite registers run on ``clk`` itself. The ``s_axi_aclk`` pin, inverted,
+enables a clock gate on ``clk``, so the gated clock pulses on exactly the ``clk``
+edges where ``s_axi_aclk`` rises. The pin changes within 0.389 ns after a ``clk``
+rising edge, so it is settled before the gate's latch closes at the next edge. The
+constraints define the 450 MHz clock ``s_axi_aclk`` as a generated clock of ``clk``
+at the gate output. It is a
 branch of the ``clk`` tree and is balanced with it, and paths between the AXI4-Lite
 registers and the core registers are timed as single-cycle ``clk`` paths. Skew between
 the two clock pins at chip level costs only data margin on the sampling flop, within
@@ -386,6 +431,23 @@ the 0.389 ns input budget of that pin. On the route_3 layout sign-off measured t
 mean arrival of the AXI4-Lite registers within 1.4 ps of that of the core registers.
 On the signoff_2 layout the latency was 276 ps at SS, with 18.0 ps of clock skew and
 8.5 ps of skew at the port registers.
+
+Release 1.0 sampled the pin with a flop and took the sampled level as the enable,
+which assumed that the pin toggles. Held high, that gate opened at every edge, and
+held low it opened once more where the pin would have risen (finding T9). With the
+pin's own level as the enable, a pin held high passes no edge. A pin held low passes
+every edge, because the block cannot know before an edge that the pin will not rise
+at it. The flop that sampled the pin now tells the slave at each gated edge whether
+the gated edge before it was a rising edge of the pin: it holds the pin level of two
+cycles earlier, which is 1 exactly when the gate was shut in between. The slave
+records request handshakes at their edge and acts on them at the next gated edge
+only if that flop confirms them, so no output depends on a handshake of its own
+edge, and edges of a pin held low change nothing as long as the slave was idle when
+the pin stopped. Each request channel then needs two places, the recording register
+and the held register, because a handshake at one edge and another at the next both
+come before the slave acts on the first. Responses are still taken at their edge,
+since a response's valid must fall at the edge that takes it, so the pin may stop
+low only while no response waits (integration notes).
 
 In ``shift`` the tester clocks ``clk`` at 10 ns. ``scan_en`` opens every clock gate,
 the AXI4-Lite one included, so every flop shifts on ``clk`` whatever ``s_axi_aclk``
@@ -724,8 +786,11 @@ Targets
      - at least 3.95 uops a cycle
      - test=workload
    * - Uop input to issue output
-     - at most 7 cycles (6 planned)
-     - test=latency
+     - at most 7 cycles (6 planned, 7 behind branch-dense groups)
+     - test=latency, test=branch_latency of the review bench
+   * - Issue rate with one to four branches a group
+     - recorded, bound 1.6 by one snapshot write a cycle
+     - test=branch_dense
    * - Dependent single-cycle issue gap
      - 1 cycle
      - test=latency

@@ -10,13 +10,15 @@ import os
 import sys
 from pathlib import Path
 
-from simulation import CannotRun, ROOT, SRAM_MODELS, design_files, report, require, simulate
+from simulation import CannotRun, ROOT, SRAM_MODELS, cell_models, design_files, report, require, simulate
 
 MISSES = [
     ("test=branch_latency", "a group behind a group with three or four branches leaves after 8 or 9 cycles"),
-    ("test=axi_same_step", "with the s_axi_aclk pin and clk in one time step the sampled phase follows the event order"),
+    ("test=axi_same_step", "with the s_axi_aclk pin and clk in one time step the pin races with the clk edge"),
     ("test=axi_stopped", "a stopped s_axi_aclk pin leaves the AXI4-Lite clock gate open or shut"),
+    ("test=axi_stopped_busy", "a low stop of s_axi_aclk with a response waiting, which the integration notes forbid"),
 ]
+RELEASE_1_0 = ["test=branch_latency", "test=axi_same_step", "test=axi_stopped"]
 BENCH = ROOT / "tb" / "isq_review_tb.sv"
 
 
@@ -24,20 +26,30 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", default=str(ROOT / "build" / "review_misses"))
     parser.add_argument("--bench", default=str(BENCH))
+    parser.add_argument("--netlist", help="run on this netlist instead of the RTL of design.json")
+    parser.add_argument("--runs", nargs="+", help="these runs, such as test=axi_stopped, instead of release 1.0's")
     args = parser.parse_args()
 
     work = Path(args.work)
     try:
-        files = list(SRAM_MODELS) + design_files() + [require(Path(args.bench), "review bench")]
         work.mkdir(parents=True, exist_ok=True)
+        if args.netlist:
+            design = cell_models(work) + [require(args.netlist, "netlist")]
+        else:
+            design = design_files()
+        files = list(SRAM_MODELS) + design + [require(Path(args.bench), "review bench")]
+        chosen = args.runs or RELEASE_1_0
+        runs = [(plusargs, miss) for plusargs, miss in MISSES if plusargs in chosen]
+        if len(runs) != len(chosen):
+            raise CannotRun(f"unknown run in {args.runs}")
         cases = work / "tests"
         if not cases.exists():
             os.symlink(ROOT / "tests", cases)
         results = []
-        for plusargs, miss in MISSES:
+        for plusargs, miss in runs:
             name = plusargs.replace("=", "_")
             text, code = simulate(work, files, "isq_review_tb", ["+" + plusargs, "+period_ns=1.111"],
-                                  timeout=300, log_name=f"{name}.log")
+                                  timeout=900 if args.netlist else 300, log_name=f"{name}.log")
             lines = [line for line in text.splitlines() if line.strip()]
             if code != 0 and not any("BENCH" in line for line in lines):
                 raise CannotRun(f"{plusargs}: the simulator stopped with code {code}; see {work / (name + '.log')}")

@@ -96,8 +96,13 @@ def escaped_path(scope, name):
     return f"{scope}.\\{name} "
 
 
+# DESIGN_JSON names another design.json, such as the patched copy of an ECO, whose
+# paths count from the project's root.
 def design_files():
-    design = json.loads(require(ROOT / "design.json", "design.json").read_text())
+    design_json = Path(os.environ.get("DESIGN_JSON") or ROOT / "design.json")
+    if not design_json.is_absolute():
+        design_json = ROOT / design_json
+    design = json.loads(require(design_json, "design.json").read_text())
     return [require(ROOT / name, "RTL file") for name in design["files"]]
 
 

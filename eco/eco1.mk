@@ -1,0 +1,44 @@
+# ECO 1
+# The frozen RTL and flow stay as release 1.0 built them. The patch in eco/eco1.patch
+# is applied to a copy of the sources in build/eco1/src, which is synthesized with the
+# same script and settings. The ECO stage then brings the changed logic into the
+# routed release 1.0 database (flow/eco.mk).
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCH := eco/eco1.patch
+ECO1_TREES := rtl sim tb model tests/cases constraints design.json
+ECO1_DESIGN := $(ECO1_DIR)/design.json
+ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
+ECO1_NETLIST := $(ECO1_SYNTH_DIR)/$(TOP).v
+ECO1_STAMP := $(ECO1_DIR)/inputs.sha256
+ECO1_CONFIG := signoff/isq_eco1.toml
+
+$(ECO1_STAMP): FORCE
+	$(call content_stamp,$(ECO1_PATCH) $(shell git ls-files $(ECO1_TREES)),)
+
+# The copy's design.json names the patched files by their path from the project's
+# root, as the sign-off command and our scripts read it from there.
+$(ECO1_DESIGN): $(ECO1_STAMP)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	git ls-files $(ECO1_TREES) | while read -r file; do \
+	    mkdir -p $(ECO1_SRC)/$$(dirname $$file); cp $$file $(ECO1_SRC)/$$file; done
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_PATCH)
+	python3 -c 'import json, sys; \
+	    design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+	    design["files"] = [prefix + name for name in design["files"]]; \
+	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	    design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	    $(ECO1_SRC)/design.json $(ECO1_SRC) $@
+
+ECO1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
+
+# The synthesis rule keeps its own content stamp, so it is always asked.
+.PHONY: eco1-source eco1-synth
+eco1-source: $(ECO1_DESIGN)
+
+eco1-synth: $(ECO1_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_SYNTH_DIR) \
+	    RTL_FILES='$(ECO1_RTL_FILES)' CLOCK_GATE_RTL=$(ECO1_SRC)/rtl/isq_clock_gate.sv \
+	    SYNTH_SDC=$(ECO1_SRC)/constraints/isq_func.sdc
