@@ -8,17 +8,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The bumps feed M9 at a 50 um pitch, alternating VDD and VSS, so each rail's
 # bumps stand 71 um apart. M8 and M9 carry no signals, so each rail takes 2.0 um
 # straps at a 4.8 um pitch, 42% of both layers (2.0 um is the widest strap the
-# layers allow). The first grid gave each rail 27% of M8 and M9 and M7 straps
-# every 10.8 um, and sign-off measured 33.5 mV of drop on the virus workload at
-# the payload SRAMs (runs/ir_1.rst). The wider straps and M7 every 5.4 um took it
-# to 21 mV (runs/ir_1.rst), and to 17 mV with the corrected macro power (runs/ir_2.rst).
+# layers allow).
 #
 # Below M8 the current runs only a few microns to the next via stack: M1 and M2
 # rails to the M5 straps every 5.4 um, M5 to M6 every 5.4 um, M6 to M7 every
-# 5.4 um and M7 to M8 every 4.8 um. With M5 every 10.8 um, the worst drop sat in
-# the rows beside the payload SRAMs, whose rails start at the macro halo and ran
-# up to 10 um to their first M5 strap. The straps take about 6% of M5, 11% of M6
-# and 20% of M7, the top signal layer.
+# 5.4 um and M7 to M8 every 4.8 um. M5 every 5.4 um keeps the rails beside the
+# payload SRAMs, which start at the macro halo, short. The straps take about 6% of
+# M5, 11% of M6 and 20% of M7, the top signal layer.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -39,14 +35,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PAYLOAD COLUMNS
-# Sign-off counts about 5 mW for each payload SRAM on the virus, ten times the
-# logic's density, and the second grid left up to 15.5 mV at them. Of that the top
-# straps take about 12 mV (flow/bump_offset.py), and the rest was the few vias down
-# to each macro: a single M7 strap of each rail crossed three M6 straps over it.
-# Each rail gets a second M7 strap over each macro, midway between the core's, and
-# M6 straps at twice the core's density over the macros themselves (the payload
-# grid below).
-# The channel between the columns and the logic around them keep their M7 tracks.
+# Each payload SRAM draws about ten times the logic's power density, so the few vias
+# down to it set its drop. Each rail gets a second M7 strap over each macro, midway
+# between the core's, and M6 straps at twice the core's density over the macros
+# themselves (the payload grid below). The channel between the columns and the logic
+# around them keep their M7 tracks.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

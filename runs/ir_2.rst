@@ -118,3 +118,36 @@ sign-off run on g4s measures the drop of the final layout (runs/README.rst).
 
 Not tried: stacks over the checkpoint SRAMs, now the worst VDD point. The drop at 1.25
 times the virus power comes from scripts/ir_margin.py on the whole run.
+
+Grid history
+------------
+
+These notes stood in flow/pdn.tcl until release 1.1, which keeps only each action
+with its reason there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Straps
+     - Worst drop on the virus
+     - Record
+   * - First
+     - each rail 27% of M8 and M9, M7 every 10.8 um, M5 every 10.8 um
+     - 33.5 mV at the payload SRAMs
+     - ir_1
+   * - Second
+     - each rail 2.0 um straps at a 4.8 um pitch on M8 and M9 (42%), M7 every 5.4 um
+     - 21 mV, and 17.3 mV with the corrected macro power
+     - ir_1, ir_2
+   * - Third
+     - M5 every 5.4 um, a second M7 strap of each rail over each payload SRAM, M5 and
+       M6 at twice the density over the payload SRAMs
+     - 13.2 mV (VDD), 12.3 mV (VSS)
+     - ir_2, signoff_3
+
+With M5 every 10.8 um, the worst drop of the second grid sat in the rows beside the
+payload SRAMs, whose rails start at the macro halo and ran up to 10 um to their first
+M5 strap. At the payload SRAMs the second grid left up to 15.5 mV, of which the top
+straps took about 12 mV (flow/bump_offset.py), and the rest was the few vias down to
+each macro: a single M7 strap of each rail crossed three M6 straps over it.
