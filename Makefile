@@ -101,19 +101,25 @@ ci-layout:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
-# Full run outside CI: the layout to GDS and the hand-off views, equivalence of
-# the final netlist, then every sign-off check. SIGNOFF_ARGS=--record renews
+# Full run outside CI: release 1.0 to GDS and its sign-off, then ECO 1 on its routed
+# database with the hand-off views, equivalence of both final netlists, the ECO's
+# sign-off and our own checks of the ECO layout. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) place final views bumps
-	$(MAKE) check-views
+	$(MAKE) place final bumps
 	$(MAKE) equivalence EQ_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) eco1-synth
+	$(MAKE) eco1
+	$(MAKE) eco1-views
+	$(MAKE) eco1-equivalence
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks ir-margin CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) || status=1; \
-	$(MAKE) review-misses || status=1; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco1-own-checks || status=1; \
+	$(MAKE) ir-margin CHECK_REPORT=$(BUILD)/signoff/isq_eco1/report.json || status=1; \
+	$(MAKE) eco1-review || status=1; \
 	exit $$status
 
 clean:

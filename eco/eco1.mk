@@ -35,10 +35,46 @@ $(ECO1_DESIGN): $(ECO1_STAMP)
 ECO1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
 
 # The synthesis rule keeps its own content stamp, so it is always asked.
+ECO1_SYNTH_VARS = SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES='$(ECO1_RTL_FILES)' \
+    CLOCK_GATE_RTL=$(ECO1_SRC)/rtl/isq_clock_gate.sv SYNTH_SDC=$(ECO1_SRC)/constraints/isq_func.sdc
+
 .PHONY: eco1-source eco1-synth
 eco1-source: $(ECO1_DESIGN)
 
 eco1-synth: $(ECO1_DESIGN)
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_SYNTH_DIR) \
-	    RTL_FILES='$(ECO1_RTL_FILES)' CLOCK_GATE_RTL=$(ECO1_SRC)/rtl/isq_clock_gate.sv \
-	    SYNTH_SDC=$(ECO1_SRC)/constraints/isq_func.sdc
+	$(MAKE) --no-print-directory synth $(ECO1_SYNTH_VARS)
+
+# CHECKS OF THE ECO LAYOUT
+# Equivalence of the final ECO netlist with the patched RTL, the hand-off views from
+# the ECO database, our own netlist checks, and the review runs: the two that release
+# 1.0 missed on the ECO netlist, and those that still miss on the patched RTL.
+.PHONY: eco1-equivalence eco1-views eco1-own-checks eco1-review eco1-frozen
+# The release's netlists are passed on as they stand here, since the synthesis
+# directory of the patched copy would otherwise become the flow's and the ECO's base.
+eco1-equivalence: eco1
+	$(MAKE) --no-print-directory equivalence EQ_DIR=$(ECO1_DIR)/equivalence EQ_NETLIST=$(ECO_FINAL_NETLIST) \
+	    $(ECO1_SYNTH_VARS) FLOW_NETLIST=$(FLOW_NETLIST) ECO_BASE_NETLIST=$(ECO_BASE_NETLIST) \
+	    ECO_NETLIST=$(ECO_NETLIST)
+
+eco1-views: eco1
+	$(MAKE) --no-print-directory views check-views VIEW_RESULTS=$(ECO_RESULTS) VIEW_SDC_DIR=$(ECO1_SRC)/constraints
+
+eco1-own-checks: eco1
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_FINAL_NETLIST) CHECK_DEF=$(ECO_FINAL_DEF) \
+	    CHECK_CHAINS=$(ECO_RESULTS)/scan_chains.json
+
+ECO1_REVIEW = DESIGN_JSON=$(ECO1_DESIGN) python3 scripts/review_misses.py --bench $(ECO1_SRC)/tb/isq_review_tb.sv
+
+eco1-review: eco1 $(ECO1_DESIGN)
+	status=0; \
+	$(ECO1_REVIEW) --work $(abspath $(ECO1_DIR))/review_netlist --netlist $(ECO_FINAL_NETLIST) \
+	    --runs test=branch_latency test=axi_stopped || status=1; \
+	$(ECO1_REVIEW) --work $(abspath $(ECO1_DIR))/review_misses \
+	    --runs test=axi_same_step test=axi_stopped_busy || status=1; \
+	exit $$status
+
+# The frozen table of the ECO's sign-off, from the release and ECO layouts. It is
+# committed, so a change of the ECO shows as a change of this file.
+eco1-frozen: eco1
+	python3 scripts/eco_frozen.py --start $(FINAL_DEF) --final $(ECO_FINAL_DEF) --out signoff/isq_eco1.frozen.toml
+	git diff --exit-code signoff/isq_eco1.frozen.toml

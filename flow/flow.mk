@@ -275,3 +275,5 @@ hold-correlation: $(FINAL_DEF)
 	    DUMP_OUT=$(abspath $(FLOW_DIR))/hold_extracted.txt \
 	    $(MAKE) --no-print-directory flow-script SCRIPT=flow/hold_correlation.tcl LOG=hold_extracted > /dev/null
 	python3 flow/hold_correlation.py $(FLOW_DIR)/hold_estimate.txt $(FLOW_DIR)/hold_extracted.txt
+
+include flow/eco.mk

@@ -6,6 +6,7 @@
 # corner's libraries.
 HANDOFF_DIR ?= $(BUILD)/handoff
 VIEW_RESULTS ?= $(FLOW_RESULTS)
+VIEW_SDC_DIR ?= constraints
 VIEW_CORES ?= $(FLOW_CORES)
 VIEW_DB := $(HANDOFF_DIR)/$(TOP).odb
 VIEW_LOGS := $(HANDOFF_DIR)/logs
@@ -49,7 +50,7 @@ $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)
 # CONSTRAINTS OF EACH MODE
 VIEW_BOTH_LIBS := VIEW_LIBS_SLOW='$(VIEW_LIBS_slow)' VIEW_LIBS_FAST='$(VIEW_LIBS_fast)'
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(VIEW_DB) flow/views.tcl \
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(VIEW_SDC_DIR)/$(TOP)_%.sdc $(VIEW_DB) flow/views.tcl \
     $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 	$(call view_session,constraints,constraints_$*,VIEW_MODE=$* VIEW_SDC=$< $(VIEW_BOTH_LIBS))
 
