@@ -259,7 +259,9 @@ too, and it checks every uop that leaves against the model.
        architecture (*Chilaw-ISQ architecture*, Units) renames at most one branch a
        cycle. S3 renames up to four, so the later snapshots wait in the buffer and
        rename holds the next branch group, and every group behind it, until they are
-       written. The RTL was not changed.
+       written. The RTL was not changed. Release 1.1 (ECO 1) holds ``uop_ready`` for
+       snapshot room, and the run passes on the patched RTL and on the ECO netlist: A
+       6 cycles, B and C 7 behind two, three and four branches.
    * - T3
      - A group taken before *R* can still wait in the input register or the second
        group register when rename stalls. The specification did not say that it is
@@ -351,6 +353,8 @@ too, and it checks every uop that leaves against the model.
        Held high, the outputs change in 7 of the 8 cycles and the read is answered 5
        times. This is a miss, and the specification was not changed to match. Other
        ratios and the waveform of the generated clock in timing were not run.
+       Release 1.1 (ECO 1) passes on the patched RTL and on the ECO netlist: no output
+       change and one response with the pin held low and high.
    * - T10
      - The next state of ``uop_ready`` and the end of each stall were not
        cycle-exact.
@@ -372,18 +376,22 @@ too, and it checks every uop that leaves against the model.
        ``s_axi_aclk``, which also needs a minimum.
      - minor
      - None.
-     - Open. The plan was not changed here, and the branch-dense issue rate that the
-       finding asks for was not measured.
+     - Open. The plan was not changed here. With ECO 1 the branch-dense issue rate
+       was measured: 1.60 uops a cycle with one to four branches a group in turn
+       (test=branch_dense of the main testbench, 1.599 on release 1.0), the bound of
+       one snapshot write a cycle. It is in the interface specification.
 
-Three runs fail on the design and stay in as misses: test=branch_latency (T2),
-test=axi_same_step (T1) and test=axi_stopped (T9). The sign-off coverage check
-therefore stops with an error at the first of them, and the mutant check, which needs
-every run to pass with no mutant, cannot pass either (it was not run here). Both stay
-so until the misses are fixed or accepted. The other checks were each seen
-to fail on a bad input: ``+test=axi_phase +inject=early`` moves the pin 20 ps ahead of
-the ``clk`` edge, ``+test=held_recovery +inject=early_path`` offers the path after a
-recovery already in *R*, and ``+test=nonspec_reuse +inject=remove_x`` recovers the
-old *n* while X waits. These runs are not in the sign-off list.
+In release 1.0 three runs fail and stay in as misses: test=branch_latency (T2),
+test=axi_same_step (T1) and test=axi_stopped (T9). They are kept out of the sign-off
+list, since the coverage and mutant checks need every run to pass, and ``make
+review-misses`` runs them. ECO 1 (release 1.1) passes T2 and T9 on the patched RTL and
+on the ECO netlist, and its sign-off configuration takes both into its extra bench.
+test=axi_same_step still fails there, with test=axi_stopped_busy (U1 below), and
+``make eco1-review`` runs both. The other checks were each seen to fail on a bad
+input: ``+test=axi_phase +inject=early`` moves the pin 20 ps ahead of the ``clk``
+edge, ``+test=held_recovery +inject=early_path`` offers the path after a recovery
+already in *R*, and ``+test=nonspec_reuse +inject=remove_x`` recovers the old *n*
+while X waits. These runs are not in the sign-off list.
 
 Review of ECO 1
 ---------------
@@ -417,10 +425,10 @@ group waited more than one cycle for snapshots. The findings:
        The integration notes allow a low stop only while the slave is idle. The
        planned restore of such a response was left out, since it cannot reach the
        master before its next edge. Run test=axi_stopped_busy.
-     - test=axi_stopped_busy fails, and stays in as a listed miss: of eight low
-       stops with a write or read response waiting, two gave the master one
-       response. In the others the response was never seen at a rising edge, or its
-       valid fell without a handshake.
+     - test=axi_stopped_busy fails, and stays in as a listed miss: none of eight low
+       stops with a write or read response waiting gave the master exactly one
+       response at the rising edges of the pin. A version of the patch that still
+       took responses at unconfirmed edges gave two of eight.
    * - U2
      - A request taken at one edge and another at the next both arrive before the
        slave acts on the first, so one place per channel beside the recording
@@ -473,7 +481,10 @@ group waited more than one cycle for snapshots. The findings:
        ``uop_ready`` low in that cycle anyway.
      - minor
      - The count leaves out reset and recovery.
-     - Timing of the ECO layout (runs/eco1_1.rst).
+     - The first patch missed setup by 273 ps at ``uop_ready`` after routing. The
+       patch now gives the offered group's branch bits only a threshold function of
+       a budget from registers, and the changed paths have +120.3 ps in the ECO
+       layout (runs/eco1_1.rst).
    * - U8
      - A recovery of a checkpoint that is not live takes the SRAM port while one
        snapshot waits. If rename then loaded the next group's snapshots, the waiting

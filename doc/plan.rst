@@ -770,6 +770,30 @@ unload overlapped.
 A scan-shift simulation flushes every chain on the final netlist, and a BIST
 simulation runs on it too.
 
+ECO 1
+-----
+
+Release 1.0's RTL and flow stay frozen, so that ``make`` still rebuilds its layout.
+The changes for snapshot room and the AXI4-Lite clock are a patch (eco/eco1.patch),
+which ``make`` applies to a copy of the sources and synthesizes with the frozen
+script. The ECO stage then works on the routed release 1.0 database:
+
+- The endpoints whose input cones the patch changes (register inputs, clock-gate
+  enables, macro inputs and ports) are found by structure and by random-simulation
+  signatures against the release's synthesized netlist (204 of them).
+- Their cones are copied from the patched netlist into the database, reusing every
+  existing net that a local proof shows to be the same, and the logic they replace
+  is swept. The 66 new flops of the slave become scan flops on the AXI4-Lite clock
+  leaves and join its scan chain, which grows from 126 to 192.
+- The new cells are placed with every other cell locked, the changed nets are
+  routed incrementally, and setup and hold are repaired on the new cells alone,
+  setup to 110 ps, the release's worst path in the flow's own report.
+- The frozen flow's steps fill, finish and stream the result.
+
+The ECO has its own sign-off configuration, ``isq_eco1``, with the same locked limits,
+a frozen table that keeps ports, pins, outline, placement and clock tree but for the
+removed cells and the new flops, and a goal on the cells it adds (runs/eco1_1.rst).
+
 Targets
 -------
 

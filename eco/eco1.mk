@@ -78,3 +78,25 @@ eco1-review: eco1 $(ECO1_DESIGN)
 eco1-frozen: eco1
 	python3 scripts/eco_frozen.py --start $(FINAL_DEF) --final $(ECO_FINAL_DEF) --out signoff/isq_eco1.frozen.toml
 	git diff --exit-code signoff/isq_eco1.frozen.toml
+
+# PICTURE
+# The ECO's cells over the placement, its new flops in the second highlight colour.
+ECO1_PICTURE := runs/eco1.png
+ECO1_NEW_FLOPS := u_control.u_axi_slave.recorded_* u_control.u_axi_slave.*_recorded* u_control.u_axi_slave.*_confirmed*
+
+$(ECO1_PICTURE): $(ECO_FINAL_DEF) flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$(abspath $(ECO1_DIR))/eco1_full.png \
+	PICTURE_PREFIX=eco1_ PICTURE_NEW='$(ECO1_NEW_FLOPS)' PICTURE_LEFS='$(CELL_LEFS)' \
+	openroad -no_init -exit flow/eco_picture.tcl > $(ECO1_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(ECO1_DIR)/picture.log; exit 1; }
+	magick $(ECO1_DIR)/eco1_full.png -resize 800x -colors 16 -strip $@
+
+ECO1_ROUTED_PICTURE := runs/routed_eco1.png
+$(ECO1_ROUTED_PICTURE): $(ECO_FINAL_DEF) flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$(abspath $(ECO1_DIR))/routed_full.png \
+	PICTURE_LEFS='$(CELL_LEFS)' openroad -no_init -exit flow/route_picture.tcl > $(ECO1_DIR)/routed_picture.log 2>&1 \
+	    || { tail -n 20 $(ECO1_DIR)/routed_picture.log; exit 1; }
+	magick $(ECO1_DIR)/routed_full.png -resize 800x -colors 16 -strip $@
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_PICTURE) $(ECO1_ROUTED_PICTURE)
