@@ -37,6 +37,19 @@ extract_corners $spef
 set slacks_before [worst_slacks]
 report_step "before: $slacks_before"
 
+# Setup slack of every driver in the release layout, before new loads change it.
+set base_slack [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set base_slack $iterm [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    }
+  }
+}
+
 # STARTING PLACEMENT
 set origins [dict create]
 foreach inst [$block getInsts] {
@@ -335,10 +348,14 @@ if {[llength $unplaced] > 0} {
 }
 
 # NEW REGISTERS ON THE CLOCK TREE AND IN THE CHAINS
-# A new register takes the leaf net of the nearest register of its own clock, its scan
+# New registers hang on new leaf buffers, each a copy of the leaf buffer of the nearest
+# register of their own clock on the same parent net, with at most leaf_sinks registers,
+# so that the existing leaves keep their load and slew. A new register takes its scan
 # enable from the nearest register of a chain of its domain, and its place in that chain
 # after it, or before it where that one ends the chain.
+set leaf_sinks 12
 set scan_enable [[$block findBTerm scan_en] getNet]
+set new_leaves [dict create]
 foreach entry $::eco_flops {
   lassign $entry inst kind source scan_clock
   lassign [centre $inst] x y
@@ -353,8 +370,67 @@ foreach entry $::eco_flops {
     error "eco_function.tcl: no register of the layout is clocked by $root"
   }
   set neighbour [nearest $x $y $same_clock]
-  [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
-  lappend touched_nets [[$neighbour findITerm CLK] getNet]
+  set leaf [[$neighbour findITerm CLK] getNet]
+  set leaf_buffer ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  if {$leaf_buffer eq "" || [llength [$leaf_buffer getITerms]] < 2} {
+    error "eco_function.tcl: the clock leaf [$leaf getName] of [$neighbour getName] has no buffer"
+  }
+  set parent ""
+  foreach iterm [$leaf_buffer getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set parent [$iterm getNet]
+    }
+  }
+  dict lappend new_leaves [list $parent [[$leaf_buffer getMaster] getName]] $inst
+}
+
+set leaf_count 0
+dict for {key flops} $new_leaves {
+  lassign $key parent master
+  set ordered [lsort -command {apply {{a b} {
+    lassign [centre $a] ax ay
+    lassign [centre $b] bx by
+    expr {$ax == $bx ? $ay - $by : $ax - $bx}
+  }}} $flops]
+  for {set first 0} {$first < [llength $ordered]} {incr first $leaf_sinks} {
+    set group [lrange $ordered $first [expr {$first + $leaf_sinks - 1}]]
+    set name "$::eco_prefix[format clkbuf_leaf_%d $leaf_count]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block "$::eco_prefix[format clknet_leaf_%d $leaf_count]"]
+    $net setSigType CLOCK
+    incr leaf_count
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $parent
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach flop $group {
+      [$flop findITerm CLK] connect $net
+      lassign [centre $flop] fx fy
+      incr sum_x $fx
+      incr sum_y $fy
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    dict set added $buffer 1
+    lappend ::eco_cells $buffer
+    lappend touched_nets $parent $net
+  }
+}
+report_step "clock: [dict size $new_leaves] parent nets, $leaf_count new leaf buffers for [llength $::eco_flops] registers"
+
+foreach entry $::eco_flops {
+  lassign $entry inst kind source scan_clock
+  lassign [centre $inst] x y
 
   set stitched {}
   foreach chain $chains {
@@ -505,44 +581,130 @@ proc worst_changed {ends side} {
 }
 set changed_setup [worst_changed $changed_ends max]
 report_step [format "changed paths: worst setup %.1f ps at %d ends" $changed_setup [llength $changed_ends]]
-if {$changed_setup < $setup_margin} {
-  set kept {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $added $inst] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend kept $inst
-    }
-  }
-  set before [llength [$block getInsts]]
-  set nets_before [dict create]
-  foreach net [$block getNets] {
-    dict set nets_before $net 1
-  }
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-  foreach inst $kept {
-    $inst setDoNotTouch 0
-  }
 
-  # Cells and nets that repair adds take the ECO's prefix too.
-  foreach inst [$block getInsts] {
-    if {![dict exists $origins $inst] && ![dict exists $added $inst]} {
-      $inst rename $::eco_prefix[$inst getName]
-      dict set added $inst 1
-      lappend ::eco_cells $inst
+# NEW LOADS ON THE LAYOUT'S NETS
+# A new cone that reads an existing net adds its loads to that net, which slows the old
+# paths through it and can break the slew limit of a weak driver. Where the driver had
+# less than isolate_slack of setup slack in the release, or is of the smallest size and now drives four
+# loads or more, the new loads get a buffer of their own, so the old net sees one small
+# input instead.
+set isolate_slack 120
+set isolate_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set isolated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set new_loads {}
+  set load_count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      incr load_count
+      if {[dict exists $added [$iterm getInst]]} {
+        lappend new_loads $iterm
+      }
     }
   }
-  foreach net [$block getNets] {
-    if {![dict exists $nets_before $net] && ![string match $::eco_prefix* [$net getName]]} {
-      $net rename $::eco_prefix[$net getName]
-    }
+  if {$driver eq "" || [dict exists $added [$driver getInst]] || [llength $new_loads] == 0} {
+    continue
   }
-  legalize
-  set violations [route_touched "setup repair"]
-  extract_corners $spef
-  report_step [format "setup repair: %d cells added, changed paths now %.1f ps" \
-    [expr {[llength [$block getInsts]] - $before}] [worst_changed $changed_ends max]]
+  set slack [expr {[dict exists $base_slack $driver] ? [dict get $base_slack $driver] : ""}]
+  set weak [regexp {x1_|xp[0-9]+_} [[[$driver getInst] getMaster] getName]]
+  if {($slack eq "" || $slack >= $isolate_slack) && !($weak && $load_count >= 4)} {
+    continue
+  }
+  set name "$::eco_prefix[format isolate_%d $isolated]"
+  set buffer [odb::dbInst_create $block $isolate_cell $name]
+  set isolated_net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $isolated_net
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $isolated_net
+  }
+  # Beside the driver, so that the old net gains little wire.
+  $buffer setLocation {*}[centre [$driver getInst]]
+  $buffer setPlacementStatus PLACED
+  dict set added $buffer 1
+  lappend ::eco_cells $buffer
+  lappend touched_nets $net $isolated_net
+  incr isolated
 }
+report_step "isolation: new loads of $isolated nets of the layout behind a buffer of their own"
+
+# REPAIR OF THE NEW CELLS
+# Synthesis leaves the buffering of wide nets to layout, so the copied cones get the
+# flow's slew, capacitance and fanout repair first, then setup repair to the margin.
+# Every other cell is dont_touch meanwhile.
+set kept {}
+foreach inst [$block getInsts] {
+  if {![dict exists $added $inst] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+set before [llength [$block getInsts]]
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before $net 1
+}
+
+# For the electrical repair, nets that the layout's own cells drive stay as they are,
+# so that no buffer lands on a path that the patch does not change. The repair keeps
+# a fifth of the slew and capacitance limits in hand, since sign-off's extraction of
+# the routed nets reads up to 15% above the estimate here.
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set driver_added 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $added [$iterm getInst]]} {
+      set driver_added 1
+    }
+  }
+  if {!$driver_added} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+
+# Setup repair may buffer the layout's nets too, where new loads slow an old path
+# that they share, but it still leaves the layout's cells alone. It weighs slack
+# against area, and here only a few hundred cells are at stake.
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+set_opt_config -area_per_period 20
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+
+# Cells and nets that repair adds take the ECO's prefix too.
+foreach inst [$block getInsts] {
+  if {![dict exists $origins $inst] && ![dict exists $added $inst]} {
+    $inst rename $::eco_prefix[$inst getName]
+    dict set added $inst 1
+    lappend ::eco_cells $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $nets_before $net] && ![string match $::eco_prefix* [$net getName]]} {
+    $net rename $::eco_prefix[$net getName]
+  }
+}
+legalize
+set violations [route_touched "repair"]
+extract_corners $spef
+report_step [format "repair: %d cells added, changed paths now %.1f ps" \
+  [expr {[llength [$block getInsts]] - $before}] [worst_changed $changed_ends max]]
 
 # HOLD
 # As in the hold ECO of the release: one delay cell in front of each register or macro

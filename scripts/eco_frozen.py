@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--final", required=True, help="the ECO layout's DEF")
     parser.add_argument("--flops", default=r"^(SDFH|DFFHQN)", help="masters that count as flops")
     parser.add_argument("--fill", default=r"^(FILLER|DECAP|TAPCELL)", help="masters of fill, decap and tap cells")
+    parser.add_argument("--clock-buffers", default=r"clkbuf_leaf", help="names of added clock buffers")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -52,6 +53,7 @@ def main():
     removed = sorted(name for name in start if name not in final)
     moved_master = sorted(name for name in start if name in final and final[name] != start[name])
     added_flops = sorted(name for name, master in final.items() if name not in start and flop.match(master))
+    added_clock = sorted(name for name in final if name not in start and re.search(args.clock_buffers, name))
     if not removed and not added_flops:
         print("eco_frozen.py: the layouts have the same cells", file=sys.stderr)
         return 1
@@ -61,12 +63,12 @@ def main():
         "[frozen]\n"
         f'start = "{args.start}"\n'
         'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n'
-        "except = [\n" + quoted(removed + added_flops) + "]\n"
-        f'reason = "the ECO removes {len(removed)} cells of the logic that its cones replace and adds '
-        f'{len(added_flops)} flops of the AXI4-Lite slave on its clock leaves"\n'
+        "except = [\n" + quoted(removed + added_flops + added_clock) + "]\n"
+        f'reason = "the ECO removes {len(removed)} cells of the logic that its cones replace, and adds '
+        f'{len(added_flops)} flops of the AXI4-Lite slave with {len(added_clock)} leaf buffers of their own"\n'
     )
     Path(args.out).write_text(text)
-    print(f"eco_frozen.py: {len(removed)} cells removed, {len(added_flops)} flops added, "
+    print(f"eco_frozen.py: {len(removed)} cells removed, {len(added_flops)} flops and {len(added_clock)} clock buffers added, "
           f"{len(moved_master)} cells resized, written to {args.out}")
     return 0
 

@@ -72,8 +72,9 @@ plusargs = [
 
 # TARGETS
 # The patch synthesizes to 843 cells in the cones that the ECO copies, 66 of them flops
-# (scripts/eco_cones.py, build/flow/eco1/plan.json). Timing and hold repair of the new
-# cells may add at most a quarter of that again.
+# (scripts/eco_cones.py, build/flow/eco1/plan.json). With their clock leaves and the
+# slew, setup and hold repair, the ECO may add at most 1.5 times that, the allowance
+# that the size check gives a synthesized netlist over its planned size.
 [[goal]]
 figure = "cells_added"
-max = 1054
+max = 1264
