@@ -66,9 +66,9 @@ For chip timing this means:
   reset beyond this window.
 
 The chip's clock tree must balance the block's insertion delay from the ``clk`` pin,
-which the hand-off timing models carry. On the final layout (run signoff_3) the mean
-arrival at the registers is 289.5 ps at the slow corner, with 18.5 ps of skew and
-8.0 ps of port skew.
+which the hand-off timing models carry. On the final layout of release 1.1 (run
+signoff_5) the mean arrival at the registers is 297.8 ps at the slow corner, with
+21.6 ps of skew and 13.2 ps of port skew.
 
 Resets
 ------
@@ -356,8 +356,8 @@ The straps take about 6% of M5, 11% of M6 and 20% of M7.
 Power and drop
 --------------
 
-The figures come from the whole sign-off run of the final layout, signoff_3
-(runs/signoff_3.rst). Power is taken at the typical corner (0.70 V) on the
+The figures come from the whole sign-off run of release 1.1's layout, signoff_5
+(runs/signoff_5.rst). Power is taken at the typical corner (0.70 V) on the
 testbench's virus workload, and the drop is the static drop at that power.
 
 .. list-table::
@@ -366,7 +366,7 @@ testbench's virus workload, and the drop is the static drop at that power.
    * - Figure
      - Value
    * - Block power on the virus
-     - 79.6 mW (clock 4.3, sequential 9.7, combinational 13.7, macros 51.9)
+     - 79.7 mW (clock 4.3, sequential 9.7, combinational 13.8, macros 51.9)
    * - Each payload SRAM
      - 4.99 mW, from its Liberty view
    * - Each checkpoint SRAM
@@ -395,7 +395,7 @@ The block has full scan in ``shift`` mode at 100 MHz, with 16 chains on
 ``scan_in[15:0]`` and ``scan_out[15:0]``. ``scan_en`` selects shift and opens every
 clock gate. ``test_mode`` makes the reset pins drive the internal resets directly.
 Both must be low in functional use. The stitch writes a chain list with the order of
-every flop. The chains of the netlist in run netlist_sims hold 9,684 flops:
+every flop. The chains of release 1.1's netlist hold 9,750 flops:
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +407,7 @@ every flop. The chains of the netlist in run netlist_sims hold 9,684 flops:
    * - 14
      - 626
    * - 15 (the AXI4-Lite registers)
-     - 126
+     - 192
 
 The longest chain gives 6.38 us of shift per pattern at 10 ns. ``SDFHx1`` has an
 inverted output only, so data inverts along a chain. A flush pattern should lead
@@ -439,8 +439,9 @@ harmless, because no checkpoint is live and every queue is empty.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/handoff`` from the routed database of the
-last layout run, and ``make check-views`` reads them back. None of them is kept in the
+The hand-off of release 1.1 comes from the ECO database: ``make eco1-views`` writes
+the views into ``build/handoff`` and checks them, and ``make signoff`` runs it. ``make
+views`` and ``make check-views`` do the same for release 1.0's layout. None of them is kept in the
 repository. We copy the routed database into the hand-off folder first and make every
 other view from that copy, so all views describe one layout even when the layout is
 run again.
@@ -563,5 +564,5 @@ Known limitations
   clock gate's latch, and the AXI4-Lite registers then miss edges (*Design review*,
   T1).
 - The drop figures hold only at the bump offset given under Bumps.
-- The sign-off of the final layout (runs signoff_3 and release_1) rests on these
+- The sign-off of release 1.1's layout (runs signoff_5 and release_2) rests on these
   views and on the bump offset above.

@@ -138,6 +138,54 @@ figure. The record of each run, with its cause and fix, is the file of its name.
      - 0
      - pass (stock rules only)
      - 8,979
+   * - eco1_1, first patch (ECO on the release 1.0 database)
+     - ECO routed, flow's extraction
+     - -189.0
+     - -
+     - +3.6
+     - 0
+     - 0 new router violations
+     - -
+   * - eco1_1, second patch, setup repair to 110 ps
+     - ECO to GDS, flow's extraction
+     - +110.5
+     - 0
+     - +3.4
+     - 0
+     - 0 new router violations
+     - 9,045
+   * - signoff_4 (whole sign-off, release 1.0 and that ECO)
+     - whole sign-off: isq PASS, isq_eco1 FAIL (clocks, electrical)
+     - +122.1 (ECO)
+     - 0
+     - +3.6 (ECO, FF)
+     - 0
+     - pass
+     - 9,045
+   * - eco1_1, final stage (own clock leaves, electrical repair, isolated loads)
+     - ECO to GDS, partial sign-off (electrical, slack, clocks)
+     - +113.7
+     - 0
+     - +1.1 (FF, shift), +4.4 (FF, func)
+     - 0
+     - 0 new router violations
+     - 9,052
+   * - signoff_5 (whole sign-off, release 1.0 and ECO 1, commit 97632e4)
+     - whole sign-off: isq PASS, isq_eco1 PASS; review runs T1 and U1 miss
+     - +113.7 (ECO)
+     - 0
+     - +4.4 (func), +1.1 (shift) at FF (ECO)
+     - 0
+     - pass (stock rules only)
+     - 9,052
+   * - release_2 (release bars of ECO 1, release 1.1)
+     - whole sign-off, SIGNOFF PASS
+     - +113.7
+     - 0
+     - +4.4 (func), +1.1 (shift) at FF
+     - 0
+     - pass (stock rules only)
+     - 9,052
 
 The drop of ir_1 fell from 33.5 to 21.2 mV with the second grid. With the changed
 limits, ir_2 measured the second grid at 17.3 mV and the third grid (g4) at 13.2 mV;
