@@ -19,7 +19,8 @@ SRAMs in two columns at the east edge.
 Release 1.1 is release 1.0 with ECO 1, a functional ECO on its routed database:
 `uop_ready` now holds for snapshot room, so that no taken uop waits past 7 cycles
 behind groups with many branches, and the AXI4-Lite clock gate follows the level of
-the `s_axi_aclk` pin, so that a held pin clocks nothing. Release 1.1 is commit
+the `s_axi_aclk` pin and the slave acts only on confirmed edges, so that a held pin
+changes nothing (a low stop only while the slave is idle). Release 1.1 is commit
 97632e4, and its figures come from that commit.
 
 **The sign-off command passes the delivered design, but it is not signed off against
