@@ -509,3 +509,34 @@ that a held write address or data word keeps its ready low now starts at the edg
 after the one that took it, and it fails on a slave whose ready ignores the held
 register.
 
+
+Layout review of release 1.1
+----------------------------
+
+The router's last report of the release 1.0 layout, on which release 1.1 is built,
+and the sign-off's DRC report of both releases were read against the technology
+LEF and the kit's DRC deck.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 30 30
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix and run
+     - Result
+   * - V1
+     - The M8 and M9 straps are 2.0 um wide at a 4.8 um pitch for each rail, so every
+       VDD strap stands 0.4 um from a VSS strap over the whole block. The LEF's
+       spacing table asks 1.0 um between wires of that width that run side by side,
+       and the deck asks 1.0 um between any two M8 or M9 edges of 1.0 um or longer.
+       The detailed route ends with 111 such violations (44 on M8, 67 on M9), and
+       the sign-off's DRC lists the same pairs in its windows (40 M8.S.8 and 55
+       M9.S.8 markers), which it counts among the markers of a stock block. The
+       drop figures of both releases rest on 42% of each top layer for each rail.
+     - serious
+     - ECO 2 draws the top straps again within both rules, as a metal-only change
+       on the release 1.1 database. The router's own check of the whole die becomes
+       a check of ``make signoff`` that fails on any violation.
+     - Open: signoff/pending row top_strap_spacing.

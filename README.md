@@ -24,7 +24,7 @@ changes nothing (a low stop only while the slave is idle). Release 1.1 is commit
 97632e4, and its figures come from that commit.
 
 **The sign-off command passes the delivered design, but it is not signed off against
-every target.** `make signoff` from a clean checkout of that commit (run
+every target, and its top straps break the M8 and M9 spacing rule (Status).** `make signoff` from a clean checkout of that commit (run
 signoff_5, runs/signoff_5.rst) gave SIGNOFF PASS for release 1.0 (28 checks) and for
 ECO 1 (29 checks, frozen and goals included), and the release run of `isq_eco1`
 (release_2, runs/release_2.rst) gave SIGNOFF PASS with 30 checks, record included. Our own checks pass on the ECO
@@ -43,12 +43,12 @@ SRAM views and are estimates.
 | Held `s_axi_aclk` pin | no output change, no request taken or answered | pass held high, and held low with the slave idle; a low stop with a response waiting misses (U1) | review test=axi_stopped, axi_stopped_busy |
 | Port budgets (uops 500 ps, load tags 610, retire, recovery and crossing bus 445, issue 555, AXI4-Lite 35%) | held by the SDC | sdc, constrained and slack pass | signoff_5 |
 | SLVT share | under 32% of cells | 2.6% | scripts/cell_counts.py, signoff_5 |
-| Static IR drop at the virus power | 15.2 mV a rail (19 mV at 1.25 times) | 13.2 mV VDD, 12.3 mV VSS; 16.5 and 15.4 mV at 1.25 times | signoff_5; scripts/ir_margin.py |
+| Static IR drop at the virus power | 15.2 mV a rail (19 mV at 1.25 times) | 13.2 mV VDD, 12.3 mV VSS; 16.5 and 15.4 mV at 1.25 times, on top straps that break the spacing rule (below) | signoff_5; scripts/ir_margin.py |
 | Power on the virus | estimate | 79.7 mW at TT, 51.9 mW of it in the SRAMs | signoff_5 |
 | Instances | about 56,000 placed at `ENTRIES` = 8 (first estimate 50,000) | 56,319 placed in release 1.0; 61,870 in the final ECO layout, taps, fill and decap aside | make stage-counts, scripts/cell_counts.py |
 | ECO size | at most 1,264 cells added (1.5 times the patch's 843), placement and clock tree of release 1.0 kept | 1,150 added, 507 removed, 0 moved or resized | signoff_5 (frozen, goals) |
 | Outline | 3:2 at 47% starting utilization, fixed at RTL freeze (18,562 um2) | die 166.86 x 111.24 um (18,561.5 um2), core 163.62 x 109.08 um | signoff_5 |
-| DRC, LVS, routing, antennas | no violation beyond a stock block's | pass (antennas: no rules in the kit) | signoff_5 |
+| DRC, LVS, routing, antennas | no violation beyond a stock block's | the sign-off command passes, but its DRC counts the M8 and M9 strap spacing markers (40 M8.S.8, 55 M9.S.8) among a stock block's; the router's own check finds 111 spacing violations between the VDD and VSS straps (44 on M8, 67 on M9), so the top straps break the layers' rules (open, below); antennas: no rules in the kit | signoff_5; router DRC report |
 | Coverage, lines and branches | 90% | 100%, 100% | signoff_5 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff_5 |
 | Scan shift, BIST, four-state reset on the final netlist | pass | pass on all 16 chains (both edges through every flop), all 12 macros, the netlist | make signoff, signoff_5 |
@@ -76,6 +76,15 @@ Closed with release 1.1:
 
 Open:
 
+- The top straps of releases 1.0 and 1.1 break the M8 and M9 spacing rule. The
+  straps are 2.0 um wide at a 4.8 um pitch for each rail, so each VDD strap stands
+  0.4 um from a VSS strap, where the technology LEF and the kit's DRC deck ask 1.0 um.
+  The router's report of the release 1.0 layout ends with 111 violations (44 on M8,
+  67 on M9), and the ECO 1 layout keeps them. The sign-off command's DRC counts these
+  markers among those of a stock block, so it passes. The drop figures of both
+  releases rest on 42% of each top layer for each rail, which the rule does not allow
+  at that width. It stands in signoff/pending (top_strap_spacing) and in
+  doc/design_review.rst (V1).
 - T1: with the pin and `clk` changing in one simulation time step, the pin races
   with the edge at the AXI4-Lite clock gate's latch, and test=axi_same_step fails.
   The pin's window (0 to 0.389 ns after its `clk` edge) is checked by the sign-off
