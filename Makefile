@@ -66,6 +66,7 @@ FORCE:
 include tools/tools.mk
 include scripts/checks.mk
 include eco/eco1.mk
+include eco/eco2.mk
 
 # TARGETS
 .PHONY: synth equivalence ci signoff clean
@@ -91,6 +92,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
 	$(MAKE) eco1-source
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_eco1
+	signoff run $(ECO2_CONFIG) --only lock --out $(BUILD)/signoff/ci_eco2
 
 ci-layout:
 	$(MAKE) place
@@ -101,10 +103,11 @@ ci-layout:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
-# Full run outside CI: release 1.0 to GDS and its sign-off, then ECO 1 on its routed
-# database with the hand-off views, equivalence of both final netlists, the ECO's
-# sign-off and our own checks of the ECO layout. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# Full run outside CI: release 1.0 to GDS and its sign-off, ECO 1 on its routed
+# database, ECO 2 on the filled ECO 1 database with the hand-off views, equivalence
+# of the final netlists, the sign-off of all three, the router's own check of the
+# ECO 2 database and our own checks of the ECO 2 layout. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 signoff:
@@ -112,14 +115,18 @@ signoff:
 	$(MAKE) equivalence EQ_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) eco1-synth
 	$(MAKE) eco1
-	$(MAKE) eco1-views
 	$(MAKE) eco1-equivalence
+	$(MAKE) eco2
+	$(MAKE) eco2-views
+	$(MAKE) eco2-equivalence
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco1-own-checks || status=1; \
-	$(MAKE) ir-margin CHECK_REPORT=$(BUILD)/signoff/isq_eco1/report.json || status=1; \
-	$(MAKE) eco1-review || status=1; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco2-router-drc || status=1; \
+	$(MAKE) eco2-own-checks || status=1; \
+	$(MAKE) ir-margin CHECK_REPORT=$(BUILD)/signoff/isq_eco2/report.json || status=1; \
+	$(MAKE) eco2-review || status=1; \
 	exit $$status
 
 clean:
