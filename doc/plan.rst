@@ -679,8 +679,13 @@ full layout.
        M7 strap of each rail over each payload SRAM
      - 13.2 / 12.3 at 79.5 mW
      - ir_2
+   * - ECO 2 (top straps within the spacing rules)
+     - as the third below M8, M8 and M9 2.0 um at 6.25 um (32% a rail), 1.125 um gaps
+     - 14.7 / 14.3 at 79.7 mW
+     - eco2_1, signoff_6
 
-The second grid left its worst drop in two places. The rows just east of the outer
+The third grid's M8 and M9 straps stand 0.4 um apart and break the layers' spacing
+rule, which ECO 2 mends (ECO 2: top grid). The second grid left its worst drop in two places. The rows just east of the outer
 payload SRAMs start at the macro halo, and their 18 nm M1 and M2 rails ran up to
 10 um to their first M5 strap. Over each payload SRAM a single M7 strap of each rail
 crossed three M6 straps, so about 4.3 mA a macro went down through three M6-to-M7
@@ -721,7 +726,7 @@ vias. The third grid answers both:
      - whole core
    * - M8, M9
      - 2.0
-     - 4.8
+     - 4.8, from ECO 2 6.25 with 1.125 um gaps
      - whole block
 
 The stock via arrays break the cut spacing of V6 and V8, so those two connections
@@ -793,6 +798,179 @@ script. The ECO stage then works on the routed release 1.0 database:
 The ECO has its own sign-off configuration, ``isq_eco1``, with the same locked limits,
 a frozen table that keeps ports, pins, outline, placement and clock tree but for the
 removed cells and the new flops, and a goal on the cells it adds (runs/eco1_1.rst).
+
+ECO 2: top grid
+---------------
+
+The M8 and M9 straps of releases 1.0 and 1.1 are 2.0 um wide at a 4.8 um pitch for
+each rail, so a VDD strap stands 0.4 um from a VSS strap and each rail takes 42% of
+both layers. That breaks the kit's rules (finding V1). The technology LEF asks 1.0 um
+between M8 or M9 wires wider than about 1.0 um that run side by side for more than
+about 1.8 um, and allows 2.0 um at most. The DRC deck asks 1.0 um between any two M8
+or M9 edges where one edge is 1.0 um or longer, and 2.0 um at most in width. A strap
+runs the length of the block, so every gap must be 1.0 um or more, whatever the
+widths. With equal widths *w* and gap *g* a rail takes *w* / (2\ *w* + 2\ *g*) of a
+layer, at most 33% (2.0 um straps, 1.0 um gaps).
+
+ECO 2 draws M8 and M9 again, with their vias to M7 and between each other, on the
+filled ECO 1 database. Cells, placement, the clock tree, the signal wires and all of
+M1 to M7 stay as they are, so the drop that M7 and below add does not change.
+
+Model
+~~~~~
+
+The sheet model of the Bumps section has no strap positions, so it cannot say where
+a pad lands against the straps. ``flow/top_grid.py`` solves each rail as a resistor
+mesh of its own straps: M9 and M8 at their real centres and widths, joined by the V8
+array at each crossing, and the rail's M7 straps of the routed layout joined to M8 by
+the V7 array at every crossing. Sheet resistances are those of the kit's extraction
+rules and layer settings (0.338 ohm a square on M8, 0.356 on M9, 0.401 on M7, 8.2
+ohm a V7 cut and 6.3 ohm a V8 cut). The load is sign-off's virus load (5.0 mW a
+payload SRAM, 3.0 mW a checkpoint SRAM, 27.7 mW of logic), and the rail's M9 nodes
+under each of its pads are held at 0 V, as sign-off feeds it.
+
+The mesh overstates: on the 42% grid it puts 13.2 mV at the worst payload SRAM on VSS
+in the top grid alone, where sign-off measured 12.3 mV for the whole grid. So we use
+it for differences. The estimate of a grid's sign-off drop is release 1.1's measured
+drop (13.2 mV on VDD, 12.3 mV on VSS) plus the mesh's change at the same worst point.
+The two grids that sign-off measured came within 0.6 mV of their estimates.
+
+Choices
+~~~~~~~
+
+Offsets are those of the mesh's least drop, or of the most crossings under the pads.
+Crossings are the fewest of one rail under any of its pads. Drops are in mV at the
+virus power; the mesh columns give payload / checkpoint SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - M8 and M9 straps (um)
+     - Share a rail
+     - Crossings VDD / VSS
+     - Mesh VDD
+     - Mesh VSS
+     - Estimate VDD / VSS
+     - Sign-off VDD / VSS
+   * - Release 1.1 (breaks the rules)
+     - 2.0, gap 0.4, pitch 4.8
+     - 42%
+     - 9 / 9
+     - 12.2 / 6.2
+     - 13.2 / 6.1
+     -
+     - 13.2 / 12.3
+   * - Narrow straps
+     - 1.4, gap 1.0, pitch 4.8
+     - 29%
+     - 9 / 9
+     - 16.8 / 8.9
+     - 17.6 / 8.6
+     - 15.8 / 16.7
+     -
+   * - VDD wider
+     - 2.0 / 1.5, gap 1.0, pitch 5.5
+     - 36% / 27%
+     - 6 / 9
+     - 14.8 / 7.0
+     - 20.0 / 8.8
+     - 13.9 / 19.1
+     -
+   * - Wide straps at 6.0 um
+     - 2.0, gap 1.0, pitch 6.0
+     - 33%
+     - 6 / 4
+     - 14.5 / 8.4
+     - 16.3 / 8.7
+     - 15.4 / 15.3
+     -
+   * - First trial at 6.0 um
+     - 2.0, gap 1.0, pitch 6.0
+     - 33%
+     - 4 / 6
+     - 16.7 / 8.6
+     - 15.0 / 8.2
+     - 15.6 / 14.1
+     - 16.2 / 13.7
+   * - Chosen, 6.25 um
+     - 2.0, gap 1.125, pitch 6.25
+     - 32%
+     - 6 / 6
+     - 14.9 / 7.8
+     - 15.0 / 7.9
+     - 14.7 / 14.1
+     - 14.7 / 14.3
+
+Narrow straps at the old pitch keep the most crossings under the pads but lose the
+most metal. A share that differs between the rails moves drop from one rail to the
+other: wider VDD straps help VDD by 1.3 mV and cost VSS more than twice that at its
+payload SRAM. At 6.0 um the offset alone moves the worst rail by 1.5 mV, and none of
+the offsets that we tried estimated both rails under 15.2 mV. The first trial, the
+6.0 um grid with VDD at the pads' first crossings, measured 16.2 mV on VDD.
+
+The pitch decides how the pads land. The bumps stand 50 um apart, and 50 um is eight
+pitches of 6.25 um, so every pad of a rail sees its straps at the same phase, and an
+offset can give each pad three straps of its rail in each direction where the block's
+edge allows. At 6.0 um the phase moves by 2 um from one bump column to the next, and
+some pads get only two. The chosen grid feeds each rail at 33 crossings, against 25
+and 30 in the first trial, and gives up 1% of each layer for it. It measured 14.7 mV
+on VDD and 14.3 mV on VSS, 18.4 and 17.9 mV at 1.25 times the power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Gap (um)
+     - Pitch a rail (um)
+     - VDD straps, first at (um)
+     - VSS straps, first at (um)
+   * - M9
+     - vertical
+     - 2.0
+     - 1.125
+     - 6.25
+     - x = 2.995 to 4.995, 26 straps
+     - x = 6.12 to 8.12, 26 straps
+   * - M8
+     - horizontal
+     - 2.0
+     - 1.125
+     - 6.25
+     - y = 2.955 to 4.955, 17 straps
+     - y = 6.08 to 8.08, 17 straps
+
+Each strap runs the whole core. The lowest VDD strap on M8 starts below the ends of
+the M7 straps that stop at y = 3.68 um, so it meets only the longer M7 straps over the
+payload columns (25 crossings without a via).
+
+Cost at the bumps
+~~~~~~~~~~~~~~~~~
+
+Each rail draws about 114 mA from four pads, and the busiest pad carries 36 to 41 mA
+in every grid. What changes is how many crossings share it. The 42% grid has 9 to 16
+under each pad, the chosen grid 6 to 9, so its busiest crossing carries 10.4 and
+10.5 mA on the two rails, against 8.8 and 9.3 mA (mesh figures).
+
+Vias
+~~~~
+
+The arrays keep the cut pitch of the release layout: 0.078 um for V7 (0.032 um cuts
+at the LEF's 0.046 um) and 0.114 um for V8 (0.040 um cuts at 0.074 um, above the
+LEF's 0.057 um, since the stock pitch broke the deck). An array fills the crossing
+across each strap, 26 by 7 cuts at an M7 by M8 crossing and 17 by 18 at an M8 by M9
+crossing, as in the release layout. M8 wider than 1.805 um needs two cuts or more to
+each neighbouring layer, which every array holds.
+
+Bumps
+~~~~~
+
+The bump offset (8.5, 30.5) um stays. The strap offset does the fitting on the
+block's side, and the chosen grid puts both rails under the limit, so the integration
+notes keep their requirement on the chip. The mesh was not run for other bump
+offsets.
 
 Targets
 -------

@@ -98,3 +98,24 @@ eco2-review: eco2 $(ECO1_DESIGN)
 	$(ECO1_REVIEW) --work $(abspath $(ECO2_WORK))/review_misses \
 	    --runs test=axi_same_step test=axi_stopped_busy || status=1; \
 	exit $$status
+
+# PICTURE
+# The supply straps on M7 to M9 of the whole ECO 2 layout, and under it the
+# south-west corner of the ECO 1 layout (left) against ECO 2 (right).
+ECO2_PICTURE := runs/top_layers_eco2.png
+
+$(ECO2_PICTURE): $(ECO2_FINAL_DEF) $(ECO_FINAL_DEF) flow/top_picture.tcl
+	@mkdir -p $(ECO2_WORK)/pictures
+	for variant in eco1 eco2; do \
+	    QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_WORK)/results/asap7/$(TOP)/$$variant/6_final.def \
+	    PICTURE_PNG=$(abspath $(ECO2_WORK))/pictures/$$variant.png PICTURE_LEFS='$(CELL_LEFS)' \
+	    openroad -no_init -exit flow/top_picture.tcl > $(ECO2_WORK)/pictures/$$variant.log 2>&1 \
+	        || { tail -n 20 $(ECO2_WORK)/pictures/$$variant.log; exit 1; }; \
+	    magick $(ECO2_WORK)/pictures/$$variant.png -crop 250x170+30+520 +repage $(ECO2_WORK)/pictures/$$variant-corner.png; \
+	done
+	magick $(ECO2_WORK)/pictures/eco1-corner.png $(ECO2_WORK)/pictures/eco2-corner.png +append -resize 800x \
+	    $(ECO2_WORK)/pictures/corners.png
+	magick $(ECO2_WORK)/pictures/eco2.png -resize 800x $(ECO2_WORK)/pictures/corners.png -append -colors 32 -strip $@
+
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_PICTURE)
