@@ -539,4 +539,8 @@ LEF and the kit's DRC deck.
      - ECO 2 draws the top straps again within both rules, as a metal-only change
        on the release 1.1 database. The router's own check of the whole die becomes
        a check of ``make signoff`` that fails on any violation.
-     - Open: signoff/pending row top_strap_spacing.
+     - Closed by ECO 2 (2.0 um straps every 6.25 um a rail, 1.125 um gaps). The
+       router's check of the ECO 2 database finds no violation over the whole die,
+       and it fails on the release 1.1 database with the 111. The deck's report of
+       the ECO 2 layout lists no M8 or M9 marker, and the drop is 14.7 mV (VDD) and
+       14.3 mV (VSS) against 15.2 mV (signoff_6, runs/eco2_1.rst).

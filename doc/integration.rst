@@ -66,9 +66,10 @@ For chip timing this means:
   reset beyond this window.
 
 The chip's clock tree must balance the block's insertion delay from the ``clk`` pin,
-which the hand-off timing models carry. On the final layout of release 1.1 (run
-signoff_5) the mean arrival at the registers is 297.8 ps at the slow corner, with
-21.6 ps of skew and 13.2 ps of port skew.
+which the hand-off timing models carry. On the final layout of release 1.2 (run
+signoff_6) the clock has 21.7 ps of skew and 13.3 ps of port skew at the slow corner,
+and the mean arrival at the port registers of ``clk`` is 287.8 ps (289.5 ps in
+release 1.1).
 
 Resets
 ------
@@ -316,8 +317,10 @@ the drop figures below.
 Power grid
 ----------
 
-The grid is the block's third. Each rail has straps on every layer from M5 to M9,
-and the payload SRAMs, the densest load, get more straps and vias of their own.
+The grid is the block's third, with the top straps of ECO 2. Each rail has straps on
+every layer from M5 to M9, and the payload SRAMs, the densest load, get more straps
+and vias of their own. M8 and M9 keep gaps of 1.125 um between straps, as the layers'
+spacing rule asks of wide wires.
 
 .. list-table::
    :header-rows: 1
@@ -344,20 +347,20 @@ and the payload SRAMs, the densest load, get more straps and vias of their own.
      - whole core, with a second strap of each rail over each payload SRAM
    * - M8
      - 2.0
-     - 4.8
-     - whole block, 42% of the layer for each rail
+     - 6.25
+     - whole core, 32% of the layer for each rail
    * - M9
      - 2.0
-     - 4.8
-     - whole block, where the bumps land
+     - 6.25
+     - whole core, where the bumps land
 
 The straps take about 6% of M5, 11% of M6 and 20% of M7.
 
 Power and drop
 --------------
 
-The figures come from the whole sign-off run of release 1.1's layout, signoff_5
-(runs/signoff_5.rst). Power is taken at the typical corner (0.70 V) on the
+The figures come from the whole sign-off run of release 1.2's layout, signoff_6
+(runs/signoff_6.rst). Power is taken at the typical corner (0.70 V) on the
 testbench's virus workload, and the drop is the static drop at that power.
 
 .. list-table::
@@ -366,21 +369,22 @@ testbench's virus workload, and the drop is the static drop at that power.
    * - Figure
      - Value
    * - Block power on the virus
-     - 79.7 mW (clock 4.3, sequential 9.7, combinational 13.8, macros 51.9)
+     - 79.6 mW (clock 4.3, sequential 9.7, combinational 13.7, macros 51.9)
    * - Each payload SRAM
      - 4.99 mW, from its Liberty view
    * - Each checkpoint SRAM
      - 3.00 mW (2.55 mW from its Liberty view and 0.45 mW that sign-off adds)
    * - Static drop, VDD and VSS
-     - 13.2 mV and 12.3 mV, against 15.2 mV
+     - 14.7 mV and 14.3 mV, against 15.2 mV
    * - Static drop at 1.25 times the power, VDD and VSS
-     - 16.5 mV and 15.4 mV, against 19 mV (scripts/ir_margin.py)
+     - 18.4 mV and 17.9 mV, against 19 mV (scripts/ir_margin.py)
 
 The specification takes 2.0 mW for each payload SRAM and 1.5 mW for each checkpoint
 SRAM for IR, 22 mW in all, so sign-off overstates the macro load by about 30 mW and
-the drop near the macros with it. The worst VDD point is the checkpoint SRAM at the
-top of its column and the worst VSS point a payload SRAM (runs/ir_VDD.png,
-runs/ir_VSS.png). All power and drop figures rest on typical-only SRAM models and are
+the drop near the macros with it. The worst VDD point is the payload SRAM at the
+south end of the east column, with the checkpoint SRAM at the top of its column
+0.02 mV behind, and the worst VSS point the payload SRAM at the north end
+(runs/ir_eco2_VDD.png, runs/ir_eco2_VSS.png). All power and drop figures rest on typical-only SRAM models and are
 estimates.
 
 The virus keeps every queue full, issues four uops and takes two load wakeups each
@@ -395,7 +399,7 @@ The block has full scan in ``shift`` mode at 100 MHz, with 16 chains on
 ``scan_in[15:0]`` and ``scan_out[15:0]``. ``scan_en`` selects shift and opens every
 clock gate. ``test_mode`` makes the reset pins drive the internal resets directly.
 Both must be low in functional use. The stitch writes a chain list with the order of
-every flop. The chains of release 1.1's netlist hold 9,750 flops:
+every flop. The chains of the netlist of releases 1.1 and 1.2 hold 9,750 flops:
 
 .. list-table::
    :header-rows: 1
@@ -439,12 +443,12 @@ harmless, because no checkpoint is live and every queue is empty.
 Hand-off views
 --------------
 
-The hand-off of release 1.1 comes from the ECO database: ``make eco1-views`` writes
+The hand-off of release 1.2 comes from the ECO 2 database: ``make eco2-views`` writes
 the views into ``build/handoff`` and checks them, and ``make signoff`` runs it. ``make
-views`` and ``make check-views`` do the same for release 1.0's layout. None of them is kept in the
-repository. We copy the routed database into the hand-off folder first and make every
-other view from that copy, so all views describe one layout even when the layout is
-run again.
+eco1-views``, ``make views`` and ``make check-views`` do the same for the layouts of
+releases 1.1 and 1.0. None of them is kept in the repository. We copy the routed
+database into the hand-off folder first and make every other view from that copy, so
+all views describe one layout even when the layout is run again.
 
 .. list-table::
    :header-rows: 1
@@ -564,5 +568,5 @@ Known limitations
   clock gate's latch, and the AXI4-Lite registers then miss edges (*Design review*,
   T1).
 - The drop figures hold only at the bump offset given under Bumps.
-- The sign-off of release 1.1's layout (runs signoff_5 and release_2) rests on these
+- The sign-off of release 1.2's layout (runs signoff_6 and release_3) rests on these
   views and on the bump offset above.

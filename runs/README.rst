@@ -184,7 +184,33 @@ figure. The record of each run, with its cause and fix, is the file of its name.
      - 0
      - +4.4 (func), +1.1 (shift) at FF
      - 0
-     - pass (stock rules only)
+     - pass (stock rules only); the router's own check, run later, finds 111 spacing
+       violations between the M8 and M9 straps (eco2_1)
+     - 9,052
+   * - eco2_1, first trial (top straps 2.0 um at 6.0 um a rail)
+     - ECO to GDS, partial sign-off (power, ir, frozen, goals, drc, routing)
+     - -
+     - -
+     - -
+     - 0
+     - router 0; deck without M8 or M9 markers; drop 16.2 / 13.7 mV, VDD over 15.2
+     - 9,052
+   * - eco2_1, final (top straps 2.0 um at 6.25 um a rail)
+     - ECO to GDS, partial sign-off (power, ir, frozen, goals)
+     - -
+     - -
+     - -
+     - 0
+     - router 0; drop 14.7 / 14.3 mV
+     - 9,052
+   * - signoff_6 (whole sign-off, release 1.0, ECO 1 and ECO 2, commit a4030a0)
+     - whole sign-off: isq, isq_eco1 and isq_eco2 PASS; router 0 on ECO 2; review runs
+       T1 and U1 miss
+     - +114.1 (ECO 2)
+     - 0
+     - +4.2 (func), +1.5 (shift) at FF (ECO 2)
+     - 0
+     - pass, no M8 or M9 marker (ECO 2); router 0
      - 9,052
 
 The drop of ir_1 fell from 33.5 to 21.2 mV with the second grid. With the changed

@@ -167,5 +167,7 @@ What failed
   buffers. It is now 1.5 times the patch's cells (1,264), the allowance that the
   size check gives a synthesized netlist over its planned size.
 - The ECO leaves the 111 supply-strap spacing violations on M8 and M9 that the
-  release's own detailed route reports; sign-off's DRC passes both layouts.
+  release's own detailed route reports; sign-off's DRC passes both layouts, since it
+  counts those markers among a stock block's. They are a fault of the release grid,
+  which ECO 2 mends (runs/eco2_1.rst).
 - Antenna repair was not run in the stage (the kit has no antenna rules).

@@ -37,3 +37,22 @@ isq_eco1,setup_slack_ns,0.113691
 isq_eco1,synth_cells,50919
 isq_eco1,timed_endpoints,42020
 isq_eco1,wire_length_um,502172
+isq_eco2,bench_dependent_issue_gap,1
+isq_eco2,bench_issue_rate,4
+isq_eco2,bench_mean_in_flight_per_queue,12.25
+isq_eco2,bench_steady_from_ns,236.9
+isq_eco2,bench_steady_to_ns,3626.2
+isq_eco2,bench_uop_to_issue_cycles,6
+isq_eco2,cell_area_um2,9052.3
+isq_eco2,core_area_um2,17847.7
+isq_eco2,die_area_um2,18561.5
+isq_eco2,excepted_endpoints,5660
+isq_eco2,exceptions,8
+isq_eco2,hold_slack_ns,0.001519
+isq_eco2,max_delays_ns,11.111
+isq_eco2,period_ns,1.111
+isq_eco2,power_mw,79.6485
+isq_eco2,setup_slack_ns,0.114134
+isq_eco2,synth_cells,50919
+isq_eco2,timed_endpoints,42020
+isq_eco2,wire_length_um,502172
