@@ -212,6 +212,14 @@ figure. The record of each run, with its cause and fix, is the file of its name.
      - 0
      - pass, no M8 or M9 marker (ECO 2); router 0
      - 9,052
+   * - release_3 (release bars of ECO 2, release 1.2)
+     - whole sign-off, SIGNOFF PASS
+     - +114.1
+     - 0
+     - +4.2 (func), +1.5 (shift) at FF
+     - 0
+     - pass, no M8 or M9 marker
+     - 9,052
 
 The drop of ir_1 fell from 33.5 to 21.2 mV with the second grid. With the changed
 limits, ir_2 measured the second grid at 17.3 mV and the third grid (g4) at 13.2 mV;

@@ -10,64 +10,101 @@ single-port checkpoint macros), an AXI4-Lite register slave with memory BIST, an
 
 ![Routed layout](runs/routed_eco1.png)
 
-The routed block of release 1.1: checkpoint SRAMs in the west column, the
+The routed block of release 1.2: checkpoint SRAMs in the west column, the
 crossing-bus channel left of centre, the wakeup array in the middle and the payload
-SRAMs in two columns at the east edge.
+SRAMs in two columns at the east edge. The signal wires are those of release 1.1.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is release 1.0 with ECO 1, a functional ECO on its routed database:
-`uop_ready` now holds for snapshot room, so that no taken uop waits past 7 cycles
-behind groups with many branches, and the AXI4-Lite clock gate follows the level of
-the `s_axi_aclk` pin and the slave acts only on confirmed edges, so that a held pin
-changes nothing (a low stop only while the slave is idle). Release 1.1 is commit
-97632e4, and its figures come from that commit.
+Release 1.2 is release 1.1 with ECO 2, a metal-only ECO on its filled database. The
+M8 and M9 supply straps of releases 1.0 and 1.1 stood 0.4 um apart, where the layers
+ask 1.0 um. ECO 2 draws them again at 2.0 um every 6.25 um for each rail, with gaps of
+1.125 um (32% of each layer for each rail, against 42%), and their vias to M7 and
+between each other. Cells, placement, the clock tree, the signal wires and every
+supply strap and via below the M7-M8 vias are those of release 1.1. Release 1.2 is
+commit a4030a0, and its figures come from that commit.
 
-**The sign-off command passes the delivered design, but it is not signed off against
-every target, and its top straps break the M8 and M9 spacing rule (Status).** `make signoff` from a clean checkout of that commit (run
-signoff_5, runs/signoff_5.rst) gave SIGNOFF PASS for release 1.0 (28 checks) and for
-ECO 1 (29 checks, frozen and goals included), and the release run of `isq_eco1`
-(release_2, runs/release_2.rst) gave SIGNOFF PASS with 30 checks, record included. Our own checks pass on the ECO
-netlist and layout, but two review runs still miss (T1 and U1, below), so `make
+**The sign-off command passes the delivered design, and its top straps keep the
+layers' rules, but it is not signed off against every target (Status).** `make
+signoff` from a clean checkout of that commit (run signoff_6, runs/signoff_6.rst)
+gave SIGNOFF PASS for release 1.0 (28 checks), ECO 1 (29 checks) and ECO 2 (29
+checks, frozen and goals included), and the release run of `isq_eco2` (release_3,
+runs/release_3.rst) gave SIGNOFF PASS with 30 checks, record included. The router's
+own check of the ECO 2 database finds no violation over the whole die, and our own
+checks pass on the ECO 2 netlist and layout. Two review runs still miss (T1 and U1, below), so `make
 signoff` ends with an error and both stand in signoff/pending. The figures below come
-from signoff_5 unless the row names another run. Power and drop rest on typical-only
-SRAM views and are estimates.
+from signoff_6 unless the row names another run. Power and drop rest on
+typical-only SRAM views and are estimates.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +113.7 ps (func, SS; release 1.0 +117.3), TNS 0; shift +3,422 ps | signoff_5 |
-| Hold | SS and FF, 8 ps uncertainty, both modes | func +16.3 ps (SS), +4.4 ps (FF); shift +16.3 ps (SS), +1.1 ps (FF) | signoff_5 |
+| Core clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +114.1 ps (func, SS; release 1.1 +113.7), TNS 0; shift +3,424 ps | signoff_6 |
+| Hold | SS and FF, 8 ps uncertainty, both modes | func +16.6 ps (SS), +4.2 ps (FF); shift +16.6 ps (SS), +1.5 ps (FF) | signoff_6 |
 | Dependent single-cycle uops issue back-to-back | gap of 1 cycle | 1 | bench test=latency |
-| Uop input to issue output, sources ready and queue not full | at most 7 cycles | 6 on the latency test; 7 behind groups with two to four branches | bench test=latency; review test=branch_latency, RTL and ECO netlist |
+| Uop input to issue output, sources ready and queue not full | at most 7 cycles | 6 on the latency test; 7 behind groups with two to four branches | bench test=latency; review test=branch_latency, RTL and ECO 2 netlist |
 | Issue rate under the power virus | 4 a cycle (plan: at least 3.95) | 4.00; 1.60 with one to four branches a group, the bound of one snapshot write a cycle | bench test=workload, test=branch_dense |
 | Held `s_axi_aclk` pin | no output change, no request taken or answered | pass held high, and held low with the slave idle; a low stop with a response waiting misses (U1) | review test=axi_stopped, axi_stopped_busy |
-| Port budgets (uops 500 ps, load tags 610, retire, recovery and crossing bus 445, issue 555, AXI4-Lite 35%) | held by the SDC | sdc, constrained and slack pass | signoff_5 |
-| SLVT share | under 32% of cells | 2.6% | scripts/cell_counts.py, signoff_5 |
-| Static IR drop at the virus power | 15.2 mV a rail (19 mV at 1.25 times) | 13.2 mV VDD, 12.3 mV VSS; 16.5 and 15.4 mV at 1.25 times, on top straps that break the spacing rule (below) | signoff_5; scripts/ir_margin.py |
-| Power on the virus | estimate | 79.7 mW at TT, 51.9 mW of it in the SRAMs | signoff_5 |
-| Instances | about 56,000 placed at `ENTRIES` = 8 (first estimate 50,000) | 56,319 placed in release 1.0; 61,870 in the final ECO layout, taps, fill and decap aside | make stage-counts, scripts/cell_counts.py |
-| ECO size | at most 1,264 cells added (1.5 times the patch's 843), placement and clock tree of release 1.0 kept | 1,150 added, 507 removed, 0 moved or resized | signoff_5 (frozen, goals) |
-| Outline | 3:2 at 47% starting utilization, fixed at RTL freeze (18,562 um2) | die 166.86 x 111.24 um (18,561.5 um2), core 163.62 x 109.08 um | signoff_5 |
-| DRC, LVS, routing, antennas | no violation beyond a stock block's | the sign-off command passes, but its DRC counts the M8 and M9 strap spacing markers (40 M8.S.8, 55 M9.S.8) among a stock block's; the router's own check finds 111 spacing violations between the VDD and VSS straps (44 on M8, 67 on M9), so the top straps break the layers' rules (open, below); antennas: no rules in the kit | signoff_5; router DRC report |
-| Coverage, lines and branches | 90% | 100%, 100% | signoff_5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff_5 |
-| Scan shift, BIST, four-state reset on the final netlist | pass | pass on all 16 chains (both edges through every flop), all 12 macros, the netlist | make signoff, signoff_5 |
+| Port budgets (uops 500 ps, load tags 610, retire, recovery and crossing bus 445, issue 555, AXI4-Lite 35%) | held by the SDC | sdc, constrained and slack pass | signoff_6 |
+| SLVT share | under 32% of cells | 2.6% | scripts/cell_counts.py, signoff_6 |
+| Static IR drop at the virus power | 15.2 mV a rail (19 mV at 1.25 times) | 14.7 mV VDD, 14.3 mV VSS; 18.4 and 17.9 mV at 1.25 times (release 1.1: 13.2 and 12.3 mV on straps that broke the spacing rule) | signoff_6; scripts/ir_margin.py |
+| Power on the virus | estimate | 79.6 mW at TT, 51.9 mW of it in the SRAMs | signoff_6 |
+| Instances | about 56,000 placed at `ENTRIES` = 8 (first estimate 50,000) | 56,319 placed in release 1.0; 61,870 in the final layout, taps, fill and decap aside | make stage-counts, scripts/cell_counts.py |
+| ECO 1 size | at most 1,264 cells added (1.5 times the patch's 843), placement and clock tree of release 1.0 kept | 1,150 added, 507 removed, 0 moved or resized | signoff_6 (isq_eco1 frozen, goals) |
+| ECO 2 change | metal only: no cell added, removed or moved, no signal or clock net rerouted, M1 to V6 kept | 0 cells added, removed or moved; 2 nets rerouted (VDD and VSS); M1 to V6, netlist, placement and clock tree unchanged | signoff_6 (isq_eco2 frozen, goals) |
+| Outline | 3:2 at 47% starting utilization, fixed at RTL freeze (18,562 um2) | die 166.86 x 111.24 um (18,561.5 um2), core 163.62 x 109.08 um | signoff_6 |
+| Router's DRC over the whole die | no violation | 0 (release 1.1: 111, all M8 and M9 strap spacing) | make eco2-router-drc in signoff_6; make release-router-drc |
+| DRC, LVS, routing, antennas | no violation beyond a stock block's | pass; the deck's report of 41 sampled windows lists no M8 or M9 marker (release 1.1: 40 M8.S.8 and 59 M9.S.8, counted as stock); antennas: no rules in the kit | signoff_6 |
+| Coverage, lines and branches | 90% | 100%, 100% | signoff_6 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff_6 |
+| Scan shift, BIST, four-state reset on the final netlist | pass | pass on all 16 chains (both edges through every flop), all 12 macros, the netlist | make signoff, signoff_6 |
+
+The sign-off command's DRC runs the kit's deck on 41 of the die's 204 windows and
+does not judge the markers of rules that stock blocks break too. It passed release
+1.1 with its strap spacing markers among those. The router's own check
+(flow/router_drc.tcl, scripts/router_drc.py) covers the whole die with the
+technology LEF's rules, supply wires included, and `make signoff` fails on any
+violation that it finds.
+
+The supply straps on M7 to M9 (runs/top_layers_eco2.png; below, a corner of release
+1.1 on the left and of release 1.2 on the right):
+
+![Top layers](runs/top_layers_eco2.png)
+
+## Release 1.1
+
+Release 1.1 is commit 97632e4: release 1.0 with ECO 1, a functional ECO on its routed
+database. `uop_ready` holds for snapshot room, so that no taken uop waits past 7
+cycles behind groups with many branches, and the AXI4-Lite clock gate follows the
+level of the `s_axi_aclk` pin and the slave acts only on confirmed edges, so that a
+held pin changes nothing (a low stop only while the slave is idle). The sign-off
+command passed it (signoff_5, release_2), but its top straps break the M8 and M9
+spacing rule: the router's check finds 111 violations (44 on M8, 67 on M9), and its
+drop figures (13.2 and 12.3 mV) rest on those straps. `make` still rebuilds it, and
+ECO 2 starts from its filled database. Its figures are in runs/signoff_5.rst,
+runs/release_2.rst and runs/eco1_1.rst.
 
 ## Release 1.0
 
 Release 1.0 is commit 80057aa. `make` still rebuilds its layout from the frozen RTL
-and scripts, byte for byte, and ECO 1 starts from that layout. Its release run gave
-SIGNOFF PASS (runs/release_1.rst), and signoff_5 passed it again from a clean
-checkout. It missed the 7-cycle latency behind groups with three or four branches
-(8 and 9 cycles) and misbehaved with a held `s_axi_aclk` pin, so it was not signed off
-against every target. Its figures are in runs/signoff_3.rst and runs/release_1.rst.
+and scripts, and ECO 1 starts from that layout. Its release run gave SIGNOFF PASS
+(runs/release_1.rst), and signoff_6 passed it again from a clean checkout. It missed
+the 7-cycle latency behind groups with three or four branches (8 and 9 cycles),
+misbehaved with a held `s_axi_aclk` pin, and has the top straps of release 1.1, so it
+was not signed off against every target. Its figures are in runs/signoff_3.rst and
+runs/release_1.rst.
 
 ## Status
+
+Closed with release 1.2:
+
+- The M8 and M9 straps within the layers' spacing rules (finding V1): the router's
+  check finds no violation on the ECO 2 database, the deck's report lists no M8 or M9
+  marker, and the drop stays within 15.2 mV on both rails (runs/eco2_1.rst).
 
 Closed with release 1.1:
 
 - The 7-cycle target behind branch-dense groups (review finding T2):
-  test=branch_latency passes on the patched RTL and on the ECO netlist.
+  test=branch_latency passes on the patched RTL and on the ECO netlists.
 - A held `s_axi_aclk` pin (T9): test=axi_stopped passes on both. The pin may stop
   high at any time, and low while the slave is idle (doc/integration.rst).
 - The change was reviewed before its patch was written (U1 to U9 in
@@ -76,15 +113,6 @@ Closed with release 1.1:
 
 Open:
 
-- The top straps of releases 1.0 and 1.1 break the M8 and M9 spacing rule. The
-  straps are 2.0 um wide at a 4.8 um pitch for each rail, so each VDD strap stands
-  0.4 um from a VSS strap, where the technology LEF and the kit's DRC deck ask 1.0 um.
-  The router's report of the release 1.0 layout ends with 111 violations (44 on M8,
-  67 on M9), and the ECO 1 layout keeps them. The sign-off command's DRC counts these
-  markers among those of a stock block, so it passes. The drop figures of both
-  releases rest on 42% of each top layer for each rail, which the rule does not allow
-  at that width. It stands in signoff/pending (top_strap_spacing) and in
-  doc/design_review.rst (V1).
 - T1: with the pin and `clk` changing in one simulation time step, the pin races
   with the edge at the AXI4-Lite clock gate's latch, and test=axi_same_step fails.
   The pin's window (0 to 0.389 ns after its `clk` edge) is checked by the sign-off
@@ -93,7 +121,9 @@ Open:
   handled, since the block cannot tell a stopped pin from a rising edge before the
   edge. The integration notes forbid it, test=axi_stopped_busy shows it, and it stands
   in signoff/pending.
-- `make eco1-review` fails on these two runs, so `make signoff` ends with an error.
+- `make eco2-review` fails on these two runs, so `make signoff` ends with an error.
+- The drop margin is thin: 14.7 mV against 15.2 on VDD, and 18.4 mV against 19 at
+  1.25 times the power.
 - One mutant survives the sign-off benches, an extra payload read during BIST
   writes, which no port shows. tests/test_bist_march.py catches it at the macro pins.
   At the release bars, which count the design's own bench alone, a second one
@@ -102,6 +132,9 @@ Open:
 - The sign-off counts each payload SRAM at 5.0 mW and each checkpoint SRAM at 3.0 mW
   on the virus, where the specification takes 2.0 and 1.5 mW for IR, so the measured
   drop includes about 30 mW more than the specification's load.
+- The frozen table of ECO 2 keeps M1 to V6 but not M7, since the sign-off's check
+  counts the M7-M8 vias as M7's and they move with the M8 straps. The goal of two
+  rerouted nets (VDD and VSS) holds the M7 wires of every other net.
 - Known weaknesses: two array reads in the free list and the ready table can leave
   their range only from states that legal operation does not reach; the slow and fast
   SPEF views come from the kit's one extraction rule set.
@@ -113,51 +146,55 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutation checks on
-release 1.0 and on the patched sources of ECO 1, the model and script tests,
-synthesis and the flow through placement, the equivalence check of the placed
-netlist, our own netlist checks on it, the early sign-off run on the placed layout,
-and the floorplan and scan target check.
+release 1.0 and on the patched sources of ECO 1, the lock check of ECO 2's
+configuration, the model and script tests, synthesis and the flow through placement,
+the equivalence check of the placed netlist, our own netlist checks on it, the early
+sign-off run on the placed layout, and the floorplan and scan target check.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS and proves its final
 netlist equivalent, then applies ECO 1 to its routed database (`make eco1`: the patch
-in eco/ applied to a copy of the sources, synthesis of that copy and the ECO stage),
-builds and checks the hand-off views from the ECO database (build/handoff/: GDS, LEF,
-Liberty for each corner, netlist, SPEF for each corner, an SDC for each mode and the
-routed database), proves the ECO netlist equivalent to the patched RTL, runs the
-whole sign-off of both configurations (signoff/isq.toml and signoff/isq_eco1.toml),
-and then our own checks on the ECO netlist and layout: scan shift, BIST, the
-four-state reset check, the cell counts, the power-virus figures, the IR margin and
-the review runs. Other targets: `make synth`, `make place`, `make final`, `make
-views`, `make check-views`, `make eco1-synth`, `make eco1`, `make eco1-frozen`,
-`make eco1-picture`, `make review-misses`, `make stage-counts`, `make loop-report`
-and `make hold-correlation`. Every stage reruns only when the content of its inputs
-changes. build/ holds every generated file.
+in eco/ applied to a copy of the sources, synthesis of that copy and the ECO stage)
+and proves that netlist equivalent to the patched RTL. It then applies ECO 2 to the
+filled ECO 1 database (`make eco2`), builds and checks the hand-off views from the
+ECO 2 database (build/handoff/: GDS, LEF, Liberty for each corner, netlist, SPEF for
+each corner, an SDC for each mode and the routed database), proves the ECO 2 netlist
+equivalent to the patched RTL, and runs the whole sign-off of the three
+configurations (signoff/isq.toml, signoff/isq_eco1.toml and signoff/isq_eco2.toml).
+Last come the router's own DRC check of the ECO 2 database and our own checks on the
+ECO 2 netlist and layout: scan shift, BIST, the four-state reset check, the cell
+counts, the power-virus figures, the IR margin and the review runs. Other targets:
+`make synth`, `make place`, `make final`, `make views`, `make check-views`, `make
+eco1-synth`, `make eco1`, `make eco1-frozen`, `make eco1-picture`, `make eco2`, `make
+eco2-picture`, `make router-drc DRC_DB=FILE`, `make release-router-drc` (the same
+check on the release 1.1 database, which fails), `make review-misses`, `make
+stage-counts`, `make loop-report` and `make hold-correlation`. Every stage reruns
+only when the content of its inputs changes. build/ holds every generated file.
 
 The project needs:
 
 - the `signoff` command, which is the project's sign-off (configurations in
-  signoff/isq.toml and signoff/isq_eco1.toml, locked limits in
-  signoff/isq.limits.toml);
+  signoff/isq.toml, signoff/isq_eco1.toml and signoff/isq_eco2.toml, locked limits
+  in signoff/isq.limits.toml);
 - the synthesis tool, the router, the simulator and the equivalence checker listed
   in tools/README.rst, with their versions and the step each one runs;
 - OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, OpenSTA,
   KLayout, ImageMagick, Verilator and `patch`;
-- Python 3 with pytest, and numpy for flow/bump_offset.py.
+- Python 3 with pytest, and numpy for flow/bump_offset.py and flow/top_grid.py.
 
 ## Layout of the repository
 
 | Folder | Content |
 | --- | --- |
 | rtl/ | SystemVerilog RTL of release 1.0, one module a file |
-| eco/ | ECO 1: the patch of the RTL, testbenches, cases and constraints, and its make rules |
+| eco/ | ECO 1: the patch of the RTL, testbenches, cases and constraints, and its make rules; the make rules of ECO 2 |
 | sim/ | our own models of the two SRAM macros |
 | tb/ | the top-level testbench, the review testbench, unit benches and netlist benches |
 | model/ | the reference model and the case generators |
 | tests/ | model and script tests, cases (tests/cases/) |
 | constraints/ | SDC for `func`, `shift` and the flow |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing, hold ECO, functional ECO and view stages |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, hold ECO, functional and top-grid ECO, router DRC and view stages |
 | tools/ | tool settings and versions |
 | scripts/ | our own checks |
-| signoff/ | sign-off configurations, limits and the ECO's frozen table |
+| signoff/ | sign-off configurations, limits, feed points and ECO 1's frozen table |
 | doc/ | specification, plan, review table, integration notes |
 | runs/ | run table, run records and layout pictures |
