@@ -92,7 +92,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
 	$(MAKE) eco1-source
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_eco1
-	signoff run $(ECO2_CONFIG) --only lock --out $(BUILD)/signoff/ci_eco2
+	signoff run $(ECO2_CONFIG) --only lock,design --out $(BUILD)/signoff/ci_eco2
 
 ci-layout:
 	$(MAKE) place

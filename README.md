@@ -146,8 +146,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutation checks on
-release 1.0 and on the patched sources of ECO 1, the lock check of ECO 2's
-configuration, the model and script tests, synthesis and the flow through placement,
+release 1.0 and on the patched sources of ECO 1, the lock and design checks of ECO
+2's configuration, the model and script tests, synthesis and the flow through placement,
 the equivalence check of the placed netlist, our own netlist checks on it, the early
 sign-off run on the placed layout, and the floorplan and scan target check.
 
