@@ -119,3 +119,27 @@ $(ECO2_PICTURE): $(ECO2_FINAL_DEF) $(ECO_FINAL_DEF) flow/top_picture.tcl
 
 .PHONY: eco2-picture
 eco2-picture: $(ECO2_PICTURE)
+
+# SUPPLY SHAPES
+# ECO 2 redraws only M8, M9, V7 and V8, so every VDD and VSS wire and via up to M7
+# must be exactly as in the ECO 1 layout. Both targets read the final DEFs as they
+# stand and have no prerequisite on eco2, so that a check never rebuilds a layout.
+SUPPLY_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SUPPLY_CHECK = python3 scripts/supply_shapes.py --lef $(SUPPLY_LEF)
+SUPPLY_ALTERED_DIR := $(ECO2_WORK)/supply_check
+
+.PHONY: eco2-supply-check eco2-supply-check-altered
+eco2-supply-check:
+	$(SUPPLY_CHECK) $(ECO_FINAL_DEF) $(ECO2_FINAL_DEF)
+
+# The first VDD M7 strap of a copy of the ECO 2 DEF moves right by one M7 track
+# (64 nm). The target passes only when the check fails on that strap.
+eco2-supply-check-altered:
+	@mkdir -p $(SUPPLY_ALTERED_DIR)
+	awk '/^    - VDD /{ vdd = 1 } /^    - VSS /{ vdd = 0 } \
+	    vdd && !moved && $$1 == "NEW" && $$2 == "M7" && NF == 14 { $$8 += 64; $$12 += 64; moved = 1; print "      " $$0; next } \
+	    { print } END { exit !moved }' $(ECO2_FINAL_DEF) > $(SUPPLY_ALTERED_DIR)/6_final_altered.def
+	status=0; \
+	$(SUPPLY_CHECK) $(ECO_FINAL_DEF) $(SUPPLY_ALTERED_DIR)/6_final_altered.def > $(SUPPLY_ALTERED_DIR)/check.log || status=$$?; \
+	cat $(SUPPLY_ALTERED_DIR)/check.log; \
+	test $$status = 1 && grep -q '^only in B: VDD M7 wire' $(SUPPLY_ALTERED_DIR)/check.log
