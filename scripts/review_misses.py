@@ -10,7 +10,7 @@ import os
 import sys
 from pathlib import Path
 
-from simulation import CannotRun, ROOT, SRAM_MODELS, cell_models, design_files, report, require, simulate
+from simulation import CannotRun, ROOT, SRAM_MODELS, cell_models, clock_period_ns, design_files, report, require, simulate
 
 MISSES = [
     ("test=branch_latency", "a group behind a group with three or four branches leaves after 8 or 9 cycles"),
@@ -48,7 +48,7 @@ def main():
         results = []
         for plusargs, miss in runs:
             name = plusargs.replace("=", "_")
-            text, code = simulate(work, files, "isq_review_tb", ["+" + plusargs, "+period_ns=1.111"],
+            text, code = simulate(work, files, "isq_review_tb", ["+" + plusargs, f"+period_ns={clock_period_ns()}"],
                                   timeout=900 if args.netlist else 300, log_name=f"{name}.log")
             lines = [line for line in text.splitlines() if line.strip()]
             if code != 0 and not any("BENCH" in line for line in lines):

@@ -98,12 +98,23 @@ def escaped_path(scope, name):
 
 # DESIGN_JSON names another design.json, such as the patched copy of an ECO, whose
 # paths count from the project's root.
-def design_files():
+def design_description():
     design_json = Path(os.environ.get("DESIGN_JSON") or ROOT / "design.json")
     if not design_json.is_absolute():
         design_json = ROOT / design_json
-    design = json.loads(require(design_json, "design.json").read_text())
-    return [require(ROOT / name, "RTL file") for name in design["files"]]
+    return json.loads(require(design_json, "design.json").read_text())
+
+
+def design_files():
+    return [require(ROOT / name, "RTL file") for name in design_description()["files"]]
+
+
+# The core clock's period, which the netlist simulations run at.
+def clock_period_ns():
+    clocks = design_description()["clocks"]
+    if not clocks or "period_ns" not in clocks[0]:
+        raise CannotRun("design.json gives no clock period")
+    return float(clocks[0]["period_ns"])
 
 
 # RUN

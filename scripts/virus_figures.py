@@ -6,7 +6,7 @@ import shutil
 import sys
 from pathlib import Path
 
-from simulation import CannotRun, ROOT, SRAM_MODELS, cell_models, design_files, escaped_instances, escaped_path, \
+from simulation import CannotRun, ROOT, SRAM_MODELS, cell_models, clock_period_ns, design_files, escaped_instances, escaped_path, \
     report, require, simulate
 
 FINAL_NETLIST = ROOT / "build" / "flow" / "orfs" / "results" / "asap7" / "isq" / "base" / "6_final.v"
@@ -239,7 +239,9 @@ def main():
         widths = write_probes(work, probes)
         widths["issue_valid"] = QUEUES
         files = design + SRAM_MODELS + [ROOT / "tb" / "isq_tb.sv", ROOT / "tb" / "netlist" / "isq_virus_tb.sv"]
-        log, code = simulate(work, files, "isq_virus_tb", ["+test=workload", f"+incdir+{work}"], args.timeout)
+        period = clock_period_ns()
+        log, code = simulate(work, files, "isq_virus_tb", ["+test=workload", f"+incdir+{work}", f"+period_ns={period}"],
+                             args.timeout)
 
         bench = re.search(r"^BENCH (PASS|FAIL)(.*)$", log, re.M)
         start = re.search(r"^FIGURE steady_from_ns (\S+)$", log, re.M)
@@ -261,6 +263,7 @@ def main():
     issue_rate = re.search(r"^FIGURE issue_rate (\S+)$", log, re.M)
     window = re.search(r"^window cycles (\d+) to (\d+)", log, re.M)
     print(f"design  {source}")
+    print(f"clock   {period} ns")
     print(f"case    {Path(args.cases).resolve()}/{CASE_NAME}.*.hex, ENTRIES {entries}")
     print(f"window  the workload's steady window, {start.group(1)} ns to {end.group(1)} ns "
           f"({'cycles ' + window.group(1) + ' to ' + window.group(2) + ' of the testbench, ' if window else ''}"
