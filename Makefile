@@ -67,6 +67,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include grade/1g.mk
 
 # TARGETS
 .PHONY: synth equivalence ci signoff clean
@@ -93,6 +94,8 @@ ci-function:
 	$(MAKE) eco1-source
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_eco1
 	signoff run $(ECO2_CONFIG) --only lock,design --out $(BUILD)/signoff/ci_eco2
+	$(MAKE) 1g-source
+	signoff run $(G1_CONFIG) --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_1g
 
 ci-layout:
 	$(MAKE) place
@@ -104,10 +107,11 @@ ci-layout:
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
 # Full run outside CI: release 1.0 to GDS and its sign-off, ECO 1 on its routed
-# database, ECO 2 on the filled ECO 1 database with the hand-off views, equivalence
-# of the final netlists, the sign-off of all three, the router's own check of the
-# ECO 2 database and our own checks of the ECO 2 layout. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# database, ECO 2 on the filled ECO 1 database with the hand-off views, the 1.0 GHz
+# grade from its RTL, equivalence of the final netlists, the sign-off of all four,
+# the router's own check of the ECO 2 and grade databases, our own checks of the
+# ECO 2 and grade layouts and the review runs. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 signoff:
@@ -119,14 +123,24 @@ signoff:
 	$(MAKE) eco2
 	$(MAKE) eco2-views
 	$(MAKE) eco2-equivalence
+	$(MAKE) 1g
+	$(MAKE) 1g-equivalence
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(G1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco2-router-drc || status=1; \
+	$(MAKE) eco2-supply-check || status=1; \
+	$(MAKE) eco2-supply-check-altered || status=1; \
 	$(MAKE) eco2-own-checks || status=1; \
 	$(MAKE) ir-margin CHECK_REPORT=$(BUILD)/signoff/isq_eco2/report.json || status=1; \
+	$(MAKE) 1g-router-drc || status=1; \
+	$(MAKE) 1g-feed-points || status=1; \
+	$(MAKE) 1g-own-checks || status=1; \
+	$(MAKE) 1g-ir-margin || status=1; \
 	$(MAKE) eco2-review || status=1; \
+	$(MAKE) 1g-review || status=1; \
 	exit $$status
 
 clean:

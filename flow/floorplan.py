@@ -121,6 +121,13 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="keep this core, in um, in place of the one sized from the netlist")
+    parser.add_argument("--payload-pull", type=float, default=0.0, metavar="UM",
+                        help="move the north and south payload pairs this far toward the core's middle, "
+                             "after the bumps are placed for the bands")
+    parser.add_argument("--payload-west", type=float, default=0.0, metavar="UM",
+                        help="move both payload columns this far west, after the bumps are placed")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -153,9 +160,15 @@ def main():
     # An even row count makes 7.5 sites a row, so the core is exactly 3:2.
     core_area = (cell_area + macro_area) / UTILIZATION
     rows = 2 * round(math.sqrt(core_area / ASPECT) / ROW / 2)
+    if args.core:
+        rows = round(args.core[1] / ROW)
+        if abs(rows * ROW - args.core[1]) > 1e-6 or rows % 2:
+            sys.exit(f"floorplan.py: a core {args.core[1]} um high is no even number of rows")
     sites = rows * 15 // 2
     core_width = round(sites * SITE, 4)
     core_height = round(rows * ROW, 4)
+    if args.core and abs(core_width - args.core[0]) > 1e-6:
+        sys.exit(f"floorplan.py: a core {args.core[1]} um high is {core_width} um wide, not {args.core[0]}")
     die_width = round(core_width + 2 * MARGIN_X, 4)
     die_height = round(core_height + 2 * MARGIN_Y, 4)
     core_left, core_bottom = MARGIN_X, MARGIN_Y
@@ -199,6 +212,15 @@ def main():
 
     # BUMPS
     worst, offset_x, offset_y, bumps = place_bumps(die_width, die_height, pair_centres)
+
+    # The outer pairs sit farthest from the bump rows, so they may be pulled inward, and
+    # both columns may move west toward the bump column between them and the logic.
+    pull = snap(args.payload_pull, MACRO_STEP_Y)
+    west = snap(args.payload_west, GRID_X)
+    if pull or west:
+        for index, (name, x, y, orient) in enumerate(payload_slots):
+            step = -pull if index < 2 else pull if index >= 6 else 0
+            payload_slots[index] = (name, round(x - west, 4), round(y + step, 4), orient)
 
     # PINS
     # Edges follow the data flow. The crossing bus is centred on its channel, the
@@ -246,7 +268,7 @@ def main():
 
     lines = [f"# {stamp}", "",
              f"set ::bus_fence {{{' '.join(f'{v:.4f}' for v in fence)}}}",
-             f"set ::payload_channel {{{inner_x + payload_width:.4f} {outer_x:.4f}}}",
+             f"set ::payload_channel {{{inner_x + payload_width - west:.4f} {outer_x - west:.4f}}}",
              f"set ::bump_pad {BUMP_PAD}",
              "set ::bumps {"]
     lines += [f"  {{{net} {x} {y}}}" for net, x, y in bumps]
@@ -266,6 +288,9 @@ def main():
         f"{outer_x - inner_x - payload_width:.2f} um",
         f"bump offset         {offset_x} {offset_y} um, worst pair to a bump of each rail {worst:.1f} um",
     ]
+    if args.payload_pull or args.payload_west:
+        summary.append(f"payload moves       {args.payload_west} um west, outer pairs {args.payload_pull} um inward; "
+                       f"pins and bumps as for the columns above")
     (out / "floorplan.txt").write_text("\n".join(summary) + "\n")
     print("\n".join(summary))
 

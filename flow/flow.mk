@@ -3,9 +3,11 @@
 # database stays in the results folder, and a stage reruns only when the content
 # of its own inputs changed, together with the stages after it.
 FLOW_DIR ?= $(BUILD)/flow
+FLOW_VARIANT ?= base
+FLOW_CONFIG ?= flow/config.mk
 FLOW_WORK := $(FLOW_DIR)/orfs
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
-FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/$(TOP)/base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/$(FLOW_VARIANT)
+FLOW_OBJECTS := $(FLOW_WORK)/objects/asap7/$(TOP)/$(FLOW_VARIANT)
 FLOW_STAMPS := $(FLOW_DIR)/stamps
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/isq_flow.sdc
@@ -31,10 +33,10 @@ PLACED_PICTURE := runs/placed.png
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
+    DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) \
     FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
     OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(FLOW_CORES) OR_SEED=$(FLOW_SEED) \
-    DONT_USE_CELLS='$(FLOW_DONT_USE)'
+    DONT_USE_CELLS='$(FLOW_DONT_USE)' $(if $(filter-out base,$(FLOW_VARIANT)),FLOW_VARIANT=$(FLOW_VARIANT))
 ORFS_STAGE = $(ORFS) -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 # Results of each stage in flow order. A reset removes those of the named stage
@@ -62,15 +64,16 @@ ROUTE_CONFIG := $(call config_section,ROUTING)
 ECO_CONFIG := $(call config_section,HOLD ECO)
 FINAL_CONFIG := $(call config_section,FINISH)
 
+# A variant's own configuration and scripts (FLOW_VARIANT_FILES) rerun it whole.
 # The thread count is left out, so that a run with more threads reruns nothing.
 FLOW_SETTINGS := TOP FLOW_SEED FLOW_DONT_USE ROUTER_VERSION PLACE_CONFIG
 
 # STAGE STAMPS
 $(FLOW_STAMPS)/netlist: $(FLOW_NETLIST) FORCE
-	$(call content_stamp,$(FLOW_NETLIST) $(FLOW_SDC) $(FUNC_SDC),$(FLOW_SETTINGS))
+	$(call content_stamp,$(FLOW_NETLIST) $(FLOW_SDC) $(FUNC_SDC) $(FLOW_VARIANT_FILES),$(FLOW_SETTINGS))
 
 $(FLOW_STAMPS)/floorplan: $(FLOW_STAMPS)/netlist FORCE
-	$(call content_stamp,flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl,)
+	$(call content_stamp,flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl,$(if $(FLOORPLAN_ARGS),FLOORPLAN_ARGS))
 
 $(FLOW_STAMPS)/tapcell: FORCE
 	$(call content_stamp,flow/tapcell.tcl,)
@@ -93,7 +96,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/netlist
 
 # FLOORPLAN
 $(FLOW_OBJECTS)/floorplan/floorplan.mk: $(FLOW_STAMPS)/netlist $(FLOW_STAMPS)/floorplan
-	python3 flow/floorplan.py --netlist $(FLOW_NETLIST) --lef $(CELL_LEFS) --out $(@D)
+	python3 flow/floorplan.py --netlist $(FLOW_NETLIST) --lef $(CELL_LEFS) --out $(@D) $(FLOORPLAN_ARGS)
 	$(call stage_reset,2_1_floorplan)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OBJECTS)/floorplan/floorplan.mk \
