@@ -9,3 +9,7 @@ export IO_CONSTRAINTS = $(FLOORPLAN_DATA)/pins.tcl
 
 # POWER GRID
 export PDN_TCL = $(or $(GRADE_PDN_TCL),$(FLOW_SOURCE)/pdn_1g.tcl)
+
+# PINS
+# Release 1.2's pins, placed after the first global placement and the scan stitch.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)/pins_1g.tcl

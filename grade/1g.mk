@@ -18,6 +18,15 @@ G1_RESULTS := $(G1_FLOW_DIR)/orfs/results/asap7/$(TOP)/1g
 G1_FUNC_SDC := constraints/isq_1g_func.sdc
 # The outline of release 1.2. The payload columns move 8 um west and the outer pairs
 # 6.5 um inward, nearer the bump column that feeds them (the plan, 1.0 GHz grade).
+# Release 1.2's pins are those of the placed release 1.0 layout.
+G1_PINS := $(G1_DIR)/pins.txt
+$(G1_PINS): $(FLOW_RESULTS)/3_place.odb flow/pin_boxes.tcl
+	@mkdir -p $(@D)
+	PINS_DB=$(FLOW_RESULTS)/3_place.odb PINS_OUT=$@.new \
+	$(ROUTER_EXE) -exit -no_init -threads 1 flow/pin_boxes.tcl > $(G1_DIR)/pins.log 2>&1 \
+	    || { tail -n 20 $(G1_DIR)/pins.log; exit 1; }
+	mv $@.new $@
+
 G1_FLOORPLAN_ARGS ?= --core 163.62 109.08 --payload-pull 6.5 --payload-west 8
 
 $(G1_STAMP): FORCE
@@ -45,7 +54,8 @@ G1_SYNTH_VARS = SYNTH_DIR=$(G1_SYNTH_DIR) RTL_FILES='$(G1_RTL_FILES)' \
     CLOCK_GATE_RTL=$(G1_SRC)/rtl/isq_clock_gate.sv SYNTH_SDC=$(G1_FUNC_SDC)
 G1_FLOW_VARS = FLOW_DIR=$(G1_FLOW_DIR) FLOW_VARIANT=1g FLOW_CONFIG=flow/config_1g.mk \
     FLOW_SDC=constraints/isq_1g_flow.sdc FUNC_SDC=$(G1_FUNC_SDC) \
-    FLOW_VARIANT_FILES='flow/config_1g.mk flow/pdn_1g.tcl' FLOORPLAN_ARGS='$(G1_FLOORPLAN_ARGS)' \
+    FLOW_VARIANT_FILES='flow/config_1g.mk flow/pdn_1g.tcl flow/pins_1g.tcl $(G1_PINS)' \
+    FLOORPLAN_ARGS='$(G1_FLOORPLAN_ARGS)' GRADE_PINS=$(abspath $(G1_PINS)) \
     PLACED_PICTURE=runs/placed_1g.png CTS_PICTURE=$(G1_FLOW_DIR)/cts.png \
     ROUTED_PICTURE=runs/routed_1g.png BUMPS_TOML=$(G1_DIR)/bumps.toml
 G1_MAKE = $(MAKE) --no-print-directory $(G1_SYNTH_VARS) $(G1_FLOW_VARS)
@@ -58,16 +68,16 @@ FLOW_TARGET ?= final
 1g-synth: $(G1_DESIGN)
 	$(G1_MAKE) synth
 
-1g-flow: $(G1_DESIGN)
+1g-flow: $(G1_DESIGN) $(G1_PINS)
 	$(G1_MAKE) $(FLOW_TARGET)
 
-1g-place: $(G1_DESIGN)
+1g-place: $(G1_DESIGN) $(G1_PINS)
 	$(G1_MAKE) place place-report
 
-1g-global-route: $(G1_DESIGN)
+1g-global-route: $(G1_DESIGN) $(G1_PINS)
 	$(G1_MAKE) global-route
 
-1g: $(G1_DESIGN)
+1g: $(G1_DESIGN) $(G1_PINS)
 	$(G1_MAKE) final
 
 # CHECKS OF THE GRADE
