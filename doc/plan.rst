@@ -972,6 +972,222 @@ block's side, and the chosen grid puts both rails under the limit, so the integr
 notes keep their requirement on the chip. The mesh was not run for other bump
 offsets.
 
+1.0 GHz grade
+-------------
+
+The grade ``isq_1g`` is release 1.2's function laid out again at a 1.000 ns core
+clock, for the same slot: the outline, pin placement, pin order and bumps of release
+1.2. The AXI4-Lite clock stays the core clock divided by two, now 2.000 ns. Corners,
+5% OCV and the 35 ps setup and 8 ps hold uncertainty are unchanged, and each port
+budget is the same share of the period, rounded to the stricter picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 900 MHz (ps)
+     - 1.0 GHz (ps)
+   * - ``uop_*`` in / ``uop_ready`` out
+     - 500 / 555
+     - 450 / 500
+   * - ``load_*`` in
+     - 610
+     - 549
+   * - ``retire_*``, ``recover_*``, ``xbus_in_*`` in, ``xbus_out_*`` out
+     - 445
+     - 401
+   * - ``issue_*`` out
+     - 555
+     - 500
+   * - ``s_axi_*`` (35% of 2.222 and 2.000 ns)
+     - 778
+     - 700
+   * - ``s_axi_aclk`` sampled on ``clk`` (35% of the core period)
+     - 389
+     - 350
+
+The sources are the frozen tree with the ECO 1 patch, copied and patched by make
+(``grade/1g.mk``), with the constraints ``constraints/isq_1g_func.sdc`` and
+``constraints/isq_1g_flow.sdc``. They differ from release 1.2's in the numbers above
+and the reset pins' bound of one period, and add no exception. Shift is timed at
+10 ns with release 1.2's shift constraints.
+
+Timing
+~~~~~~
+
+Release 1.2 signed off with +114.1 ps of setup slack at SS in ``func``. We re-timed its
+sign-off layout with the same parasitics and libraries and moved only the clock edge
+and the port budgets, to see which paths a 1.000 ns clock reaches first. A register
+path loses 111 ps, a path between AXI4-Lite registers 222 ps, and a port path gets
+back the budget that its port gives up. No endpoint of the release 1.2 layout goes
+below zero, 12 keep less than 25 ps and 71 less than 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints (release 1.2 sign-off, SS, ``func``)
+     - At 1.111 ns (ps)
+     - At 1.000 ns (ps)
+   * - Dispatch buffer count (squash survivors)
+     - +115.3
+     - +4.3
+   * - Free-list count in rename
+     - +116.2
+     - +5.2
+   * - Dispatch buffer slot write gates
+     - +124.4
+     - +13.4
+   * - Entry ready bits, written at dispatch
+     - +131.9
+     - +20.9
+   * - AXI4-Lite read data (ECO 1's slave)
+     - +138.9
+     - +27.9
+   * - ``uop_ready`` flops, from ``uop_data`` (ECO 1's snapshot room)
+     - +114.1
+     - +52.1
+   * - Wakeup loop, ready flop to ready flop
+     - +153.1
+     - +42.1
+   * - Rename map write
+     - +197.8
+     - +86.8
+
+The dispatch buffer's count of squash survivors and rename's free-list count limit,
+not the map write, which keeps 87 ps. The ports keep at least 53 ps (``uop_data``
+into the ``uop_ready`` flops), the issue ports 178 ps and the load-return tags 180 ps.
+
+The limiting paths are already two thirds LVT and SLVT cells, while the whole netlist
+is 91.2% RVT, 6.3% LVT and 2.6% SLVT. By the SS Liberty views an LVT cell takes 0.74
+to 0.80 of its RVT twin's delay and an SLVT cell 0.59 to 0.66, for 7 and 43 times the
+leakage. Swapped in place on the release 1.2 layout, LVT on the cones of the limiting
+arrays left each array at least 21 ps at 1.000 ns, and SLVT at least 50 ps, with about
+550 cells, one point of SLVT share. In the wakeup loop the tag broadcast takes 63 ps
+(16 ps of wire, 47 ps in its four drivers). Tag drivers at the centre of their
+comparators with a balanced three-level tree are worth an estimated 17 to 19 ps with
+LVT buffers and 37 to 41 ps with SLVT ones, and a copy of each driver per queue pair,
+an RTL change, about 60 ps. The loop therefore stays ahead of the dispatch paths.
+
+The plan was to take the levers in that order: the flow's own repair at the new clock
+with the threshold voltages free, as in release 1.2, then placement of the tag
+drivers, then RTL. The first lever was enough. Synthesis at 1.000 ns and repair to
+release 1.2's 80 ps margin met 1.000 ns with room on the first layout (run g1_1:
++128.1 ps of setup at SS, +0.9 ps of hold at FF, sign-off), so the drivers keep the
+flow's placement and no timing patch follows ECO 1's. The grade's RTL is release
+1.2's, and its benches are the released ones at 1.000 ns.
+
+Drop
+~~~~
+
+The virus draws more at the faster clock. Sign-off's power of the first layout of the
+grade (run g1_1, release 1.2's floorplan and grid) is 86.0 mW against release 1.2's
+79.6 mW, 8% more: a payload SRAM draws 5.53 mW and a checkpoint SRAM 2.82 mW by
+Liberty, and the logic 30.4 mW. Nothing is added to the macros, so a checkpoint SRAM
+counts less than the 3.0 mW of the 900 MHz releases.
+
+On release 1.2's grid the strap-level mesh model (``flow/top_grid.py``, ECO 2: top
+grid) puts 16.5 mV in the top straps at the worst payload SRAM on VDD at this load,
+against 14.9 mV at the 900 MHz load, 11% more, and 7.7 against 7.8 mV at the top
+checkpoint SRAM. Scaled so, release 1.2's two VDD worst points, the south payload
+SRAM (14.69 mV) and the top checkpoint SRAM (14.67 mV), come to 16.2 and 14.5 mV.
+The first layout measured 16.2 mV at the south payload SRAM and 14.2 mV at the top
+checkpoint SRAM on VDD, and 15.9 mV at the north payload SRAM on VSS, all against
+15.2 mV. A gain of 7% at both columns is needed.
+
+The top straps are at the spacing rules' share already, the bumps keep their pitch
+and offset, and M7 is not added over the SRAM columns (the third grid's trials lost
+18 to 24 ps of loop slack to it), so the gain must come from below M8 and from where
+the SRAMs sit. The sign-off current map of trial C shows where the payload current
+runs: 17.5 mA cross x = 124 um on M8 south of y = 40 um, eastward from the bump
+column at x = 108.5 um, 2.2 mA on M6, and 4.8 mA come south on M9 from the north.
+The outer payload SRAM of each pair is the worst one, since it stands 14 um farther
+from that bump column than the inner one.
+
+We tried each lever on a full layout of the grade, each measured by sign-off's power
+and ir checks (drops in mV at the virus power, VDD / VSS, worst payload SRAM, top
+checkpoint SRAM and worst logic; runs/g1_grid.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from release 1.2's grid and floorplan
+     - Payload
+     - Checkpoint
+     - Logic
+     - Setup, flow (ps)
+   * - g1_1
+     - none
+     - 16.2 / 15.9
+     - 14.2 / 10.8
+     - 14.9 / 14.4
+     - +116.2
+   * - A1
+     - checkpoint SRAMs: M5 at twice the density, M6 0.288 um every 2.7 um, V6 arrays
+     - 16.2 / 15.9
+     - 10.0 / 8.8
+     - 15.0 / 14.3
+     - +102.4
+   * - A2
+     - A1 with M6 0.576 um over both kinds of SRAM
+     - 16.0 / 15.7
+     - 8.8 / 8.3
+     - 15.1 / 14.3
+     - +104.3
+   * - B
+     - outer payload pairs 6.5 um inward
+     - 15.9 / 15.6
+     - 14.2 / 10.8
+     - 14.4 / 14.0
+     - +109.0
+   * - C
+     - A2 and B
+     - 15.6 / 15.4
+     - 8.8 / 8.3
+     - 14.8 / 14.0
+     - +113.9
+   * - E
+     - A1, B and both payload columns 8 um west
+     - 13.5 / 13.8
+     - 10.0 / 8.8
+     - 13.0 / 13.9
+     - +117.3
+   * - D, chosen
+     - A2, B and both payload columns 8 um west
+     - 13.4 / 13.6
+     - 8.9 / 8.3
+     - 12.6 / 13.7
+     - +98.6
+
+The stacks act only where the SRAM's own grid was weak. The checkpoint SRAMs had no
+M6 straps of their own, and the core's M6 straps missed part of their rails, which
+the flow's drop analysis reported as metal that no via joined. Their own stacks take
+29 to 38% off their drop. At the payload SRAMs the wider M6 gains 0.3 mV, because
+their drop is mostly in the M8 path from the bump column. Pulling the outer pairs
+inward gains 0.3 mV more. Moving both columns 8 um west, toward the bump column at
+x = 108.5 um that feeds the south pair's VDD and the north pair's VSS, gains 2.2 mV.
+It costs the other rail of each pair, whose bumps stand east, but that rail had
+5 mV to spare there. The east strip of issue and load-tag registers grows from 16 to
+24 um, and the pins stay where release 1.2 has them.
+
+Both D and E gain more than 7% at both columns. D is chosen: 13.4 mV on VDD at the
+payload SRAMs (17% below the first layout) and 8.9 mV at the checkpoint SRAMs (37%),
+with its worst point 13.7 mV in the logic on VSS. That is 1.5 mV under the limit, 17.1
+mV at 1.25 times against 19 mV. The bump offset (8.5, 30.5) um and the feed points
+are release 1.2's; ``make 1g-feed-points`` compares them.
+
+Build
+~~~~~
+
+The flow variant ``1g`` runs release 1.2's stages and settings with
+``flow/config_1g.mk`` on top: the floorplan script keeps release 1.2's core
+(``--core``), places the bumps and pins for release 1.2's columns and then moves the
+payload pairs (``--payload-pull``, ``--payload-west``), and ``flow/pdn_1g.tcl`` draws
+release 1.2's top straps with pdngen and the SRAM stacks above. Scan, clock gating,
+the clock tree, repair to an 80 ps setup margin, routing, fill and the hold ECO are
+release 1.2's stages.
+
+
 Targets
 -------
 
