@@ -124,6 +124,7 @@ signoff:
 	$(MAKE) eco2-views
 	$(MAKE) eco2-equivalence
 	$(MAKE) 1g
+	$(MAKE) 1g-views
 	$(MAKE) 1g-equivalence
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \

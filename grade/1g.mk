@@ -88,9 +88,20 @@ G1_FINAL_NETLIST := $(G1_RESULTS)/6_final.v
 G1_FINAL_DEF := $(G1_RESULTS)/6_final.def
 G1_REVIEW = DESIGN_JSON=$(G1_DESIGN) python3 scripts/review_misses.py --bench $(G1_SRC)/tb/isq_review_tb.sv
 
-.PHONY: 1g-equivalence 1g-own-checks 1g-review 1g-router-drc 1g-feed-points 1g-pictures 1g-ir-margin
+.PHONY: 1g-equivalence 1g-views 1g-own-checks 1g-review 1g-router-drc 1g-feed-points 1g-pictures 1g-ir-margin
 1g-equivalence: 1g
 	$(G1_MAKE) equivalence EQ_DIR=$(G1_DIR)/equivalence EQ_NETLIST=$(G1_FINAL_NETLIST)
+
+# The view steps read each mode's SDC as isq_MODE.sdc from one folder, and the
+# grade's views go beside its build.
+G1_VIEW_SDC := $(G1_DIR)/view_constraints
+1g-views: 1g
+	@mkdir -p $(G1_VIEW_SDC)
+	cmp -s $(G1_FUNC_SDC) $(G1_VIEW_SDC)/$(TOP)_func.sdc || cp $(G1_FUNC_SDC) $(G1_VIEW_SDC)/$(TOP)_func.sdc
+	cmp -s $(G1_SRC)/constraints/$(TOP)_shift.sdc $(G1_VIEW_SDC)/$(TOP)_shift.sdc \
+	    || cp $(G1_SRC)/constraints/$(TOP)_shift.sdc $(G1_VIEW_SDC)/$(TOP)_shift.sdc
+	$(MAKE) --no-print-directory views check-views VIEW_RESULTS=$(G1_RESULTS) VIEW_SDC_DIR=$(G1_VIEW_SDC) \
+	    HANDOFF_DIR=$(G1_DIR)/handoff
 
 1g-own-checks: 1g
 	DESIGN_JSON=$(G1_DESIGN) $(G1_MAKE) own-checks CHECK_NETLIST=$(G1_FINAL_NETLIST) CHECK_DEF=$(G1_FINAL_DEF) \
