@@ -108,7 +108,7 @@ ci-layout:
 
 # Full run outside CI: release 1.0 to GDS and its sign-off, ECO 1 on its routed
 # database, ECO 2 on the filled ECO 1 database with the hand-off views, the 1.0 GHz
-# grade from its RTL, equivalence of the final netlists, the sign-off of all four,
+# grade from its RTL with its own views, equivalence of the final netlists, the sign-off of all four,
 # the router's own check of the ECO 2 and grade databases, our own checks of the
 # ECO 2 and grade layouts and the review runs. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
