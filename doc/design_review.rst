@@ -544,3 +544,105 @@ LEF and the kit's DRC deck.
        and it fails on the release 1.1 database with the 111. The deck's report of
        the ECO 2 layout lists no M8 or M9 marker, and the drop is 14.7 mV (VDD) and
        14.3 mV (VSS) against 15.2 mV (signoff_6, runs/eco2_1.rst).
+
+
+Review of release 1.2
+---------------------
+
+The release 1.2 records (ECO 2), its stage script and sign-off configuration, the
+drop maps and the picture of the top layers were read after signoff_6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 30 30
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix and run
+     - Result
+   * - X1
+     - No check compares the M7 supply straps across ECO 2. The frozen table of
+       ``isq_eco2`` leaves M7 out, because the sign-off counts the M7-M8 vias as M7's,
+       and the goal of two rerouted nets holds every net but VDD and VSS, so an M7
+       strap of either rail could change unseen.
+     - low
+     - ``scripts/supply_shapes.py`` compares every VDD and VSS wire and via on M1 to
+       M7 of two DEFs, vias by their geometry. ``make eco2-supply-check`` runs it on
+       the ECO 1 and ECO 2 layouts in ``make signoff``, and ``make
+       eco2-supply-check-altered`` moves one VDD M7 strap of a copy by one track and
+       passes only if the check fails on it. tests/test_supply_shapes.py holds the
+       small cases.
+     - Closed. The two layouts hold the same 24 sets of VDD and VSS shapes up to M7
+       (0 differences), and the altered copy fails with the moved strap named.
+   * - X2
+     - The locked 900 MHz limits take a macro power that the power reports do not
+       give (4.99 and 2.55 mW on the virus), and add 0.45 mW to each checkpoint SRAM.
+     - low
+     - None for the released limits, which err strict. The grade's limits add
+       nothing to Liberty's power.
+     - The grade's power report counts 5.53 mW a payload SRAM and 2.82 mW a
+       checkpoint SRAM at 1.000 ns, as Liberty gives them.
+   * - X3
+     - The drop margin of release 1.2 is thin (14.7 mV against 15.2 on VDD).
+     - medium
+     - The grade plans its grid for its higher current (the plan, 1.0 GHz grade).
+     - See G3 and the grade's ir check.
+
+Plan review of the 1.0 GHz grade
+--------------------------------
+
+One reading of the grade's plan and limits against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 30 30
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix and run
+     - Result
+   * - G1
+     - A bump column moved over the payload SRAMs leaves room for three columns a
+       rail instead of four, each carrying 1.48 times the current.
+     - high
+     - The bumps keep their pitch and offset. ``make 1g-feed-points`` compares the
+       grade's feed points with release 1.2's (``scripts/feed_points.py``, failing
+       cases in tests/test_feed_points.py).
+     - Closed. The grade's 33 feed points a rail equal release 1.2's, and so do the
+       bump offset and pitch (make 1g-feed-points in signoff_7).
+   * - G2
+     - M7 doubled over the payload columns cost the loop 18 to 24 ps in the third
+       grid's trials.
+     - high
+     - No M7 is added over the columns. The drop is taken in M5 and M6 stacks and
+       V6 arrays at the SRAMs and in the payload columns' place.
+     - Closed. The grade's M7 straps over the columns are release 1.2's, and its
+       wakeup loop keeps +123.3 ps at 1.000 ns in the flow's report (``make
+       loop-report`` on the grade).
+   * - G3
+     - The top checkpoint SRAM is release 1.2's second VDD worst point, and the
+       checkpoint column has no stacks.
+     - high
+     - The 7% gain is planned at the checkpoint column too: M5 at twice the density,
+       M6 straps and V6 arrays of its own.
+     - Closed. The top checkpoint SRAM's drop fell from 14.2 mV on the grade's first
+       layout to 8.9 mV, and the worst payload SRAM's from 16.2 to 13.5 mV on VDD
+       (runs/g1_grid.rst, signoff_7).
+   * - G4
+     - The plan named the loop as the limiting path, where the dispatch buffer's
+       checkpoint compare, rename and ECO 1's cones limit.
+     - medium
+     - The plan's timing section groups release 1.2's sign-off endpoints by array and
+       projects them to 1.000 ns.
+     - Closed. The dispatch buffer's count and rename's free-list count limit at
+       1.000 ns, and the map write keeps 87 ps. The grade met 1.000 ns with the flow's
+       own repair, and its worst setup path is the dispatch buffer's checkpoint
+       compare into its count (+113.4 ps at SS, signoff_7).
+   * - G5
+     - Two port budgets were thought rounded loose.
+     - low
+     - None: 500 and 610 ps of the 900 MHz period give exactly 450 and 549 ps of
+       1.000 ns, as the grade's limits and SDC take them.
+     - The grade's sdc check passes with 450 and 549 ps.

@@ -546,6 +546,53 @@ The driving cells name no library, so the file reads at either corner.
 - SDC: each mode's file contains no ``source``, variable or Tcl control, and a fresh
   OpenSTA session reads it at each corner without a warning or an error.
 
+1.0 GHz grade
+-------------
+
+The grade (release 1.3) is the same block for the same slot: the same outline, pins,
+pin order, bumps and bump offset, the same function and registers, and the same
+resets, scan and BIST. What changes is its timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 900 MHz (ns)
+     - 1.0 GHz grade (ns)
+   * - ``clk`` period
+     - 1.111
+     - 1.000
+   * - AXI4-Lite clock, ``clk`` divided by two
+     - 2.222
+     - 2.000
+   * - ``s_axi_aclk`` pin after its ``clk`` edge
+     - 0 to 0.389
+     - 0 to 0.350
+   * - ``uop_*`` in, ``uop_ready`` out
+     - 0.500, 0.555
+     - 0.450, 0.500
+   * - ``load_*`` in
+     - 0.610
+     - 0.549
+   * - ``retire_*``, ``recover_*`` and ``xbus_in_*`` in, ``xbus_out_*`` out
+     - 0.445
+     - 0.401
+   * - ``issue_*`` out
+     - 0.555
+     - 0.500
+   * - AXI4-Lite in and out
+     - 0.778
+     - 0.700
+   * - Scan ports in ``func``
+     - 0.334
+     - 0.300
+
+Shift runs at 10 ns in both. The grade's constraints are
+``constraints/isq_1g_func.sdc`` and the shift constraints of release 1.2. Its virus
+draws 86.0 mW at TT, and its drop is 13.5 mV on VDD and 14.3 mV on VSS with the same
+bumps (signoff_7). Its hand-off views are made the same way as release 1.2's, by
+``make 1g-views``.
+
 Known limitations
 -----------------
 

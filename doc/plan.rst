@@ -1043,9 +1043,10 @@ below zero, 12 keep less than 25 ps and 71 less than 50 ps.
    * - AXI4-Lite read data (ECO 1's slave)
      - +138.9
      - +27.9
-   * - ``uop_ready`` flops, from ``uop_data`` (ECO 1's snapshot room)
-     - +114.1
-     - +52.1
+   * - ``uop_ready`` flops (ECO 1's snapshot room), from ``uop_data`` / from
+       ``group_valid``
+     - +114.1 / +163.1
+     - +53.1 / +52.1
    * - Wakeup loop, ready flop to ready flop
      - +153.1
      - +42.1
@@ -1056,6 +1057,9 @@ below zero, 12 keep less than 25 ps and 71 less than 50 ps.
 The dispatch buffer's count of squash survivors and rename's free-list count limit,
 not the map write, which keeps 87 ps. The ports keep at least 53 ps (``uop_data``
 into the ``uop_ready`` flops), the issue ports 178 ps and the load-return tags 180 ps.
+The router's own timer reads output ports about 34 ps worse than sign-off on the same
+layout, since it takes the early latency of a budget's reference flop, so the flow's
+reports of the grade read tighter than its sign-off.
 
 The limiting paths are already two thirds LVT and SLVT cells, while the whole netlist
 is 91.2% RVT, 6.3% LVT and 2.6% SLVT. By the SS Liberty views an LVT cell takes 0.74
