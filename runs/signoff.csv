@@ -18,6 +18,25 @@ isq,setup_slack_ns,0.117333
 isq,synth_cells,50407
 isq,timed_endpoints,41756
 isq,wire_length_um,489354
+isq_1g,bench_dependent_issue_gap,1
+isq_1g,bench_issue_rate,4
+isq_1g,bench_mean_in_flight_per_queue,12.25
+isq_1g,bench_steady_from_ns,213
+isq_1g,bench_steady_to_ns,3261
+isq_1g,bench_uop_to_issue_cycles,6
+isq_1g,cell_area_um2,9026.3
+isq_1g,core_area_um2,17847.7
+isq_1g,die_area_um2,18561.5
+isq_1g,excepted_endpoints,5662
+isq_1g,exceptions,8
+isq_1g,hold_slack_ns,0.001143
+isq_1g,max_delays_ns,11
+isq_1g,period_ns,1
+isq_1g,power_mw,85.9528
+isq_1g,setup_slack_ns,0.113431
+isq_1g,synth_cells,51793
+isq_1g,timed_endpoints,42021
+isq_1g,wire_length_um,502511
 isq_eco1,bench_dependent_issue_gap,1
 isq_eco1,bench_issue_rate,4
 isq_eco1,bench_mean_in_flight_per_queue,12.25
