@@ -3,8 +3,8 @@ Runs g1_1 and g1_grid: the 1.0 GHz grade's first layout and its grid trials
 
 The first layout of the grade (g1_1) took release 1.2's floorplan, grid and flow
 settings with the grade's RTL and constraints at 1.000 ns, in release 1.2's outline.
-It was built by ``make 1g`` before the pins were fixed to release 1.2's (the frozen
-check later failed on the pin order of that build, which the next commit mended).
+It and the trials below were built before the pins were fixed to release 1.2's: the
+flow's pin placer put the pins anew within release 1.2's edge ranges.
 Each grid trial then changed one lever and was built to GDS in its own folder
 (``make 1g G1_FLOW_DIR=build/trials/NAME`` with ``GRADE_PDN_TCL`` and
 ``G1_FLOORPLAN_ARGS``), and measured by ``signoff run signoff/isq_1g.toml -D
@@ -109,9 +109,19 @@ final report at SS (its extraction), which reads lower than sign-off.
 
 Overflow is the global router's last count of gcell edges over their adjusted
 capacity, all of which had free tracks; the router's violations are those of the
-detailed route. D was chosen (the plan, 1.0 GHz grade). With the pins fixed to
-release 1.2's boxes, D became the grade's layout, whose sign-off figures are in
-runs/signoff_7.rst.
+detailed route. D was chosen (the plan, 1.0 GHz grade).
+
+Pins
+----
+
+The first whole sign-off of D failed the frozen check on pins (1,536 changes) and pin
+order (1,480 changes): the pin placer had placed every pin again around the new
+placement. Placing release 1.2's pins with place_pin left 284 pins 1 nm longer on M7,
+so flow/pins_1g.tcl now copies each pin's box from the placed release layout after
+the scan stitch and fixes it, and the pin placer leaves it there. The frozen check
+then passed (ports, pins, pin order, outline). That build is the grade's layout, whose
+figures are in runs/signoff_7.rst: setup +113.4 ps at SS against the flow's +107.6 ps,
+and drop 13.45 and 14.29 mV against D's 13.41 and 13.72 mV.
 
 Not run
 -------
