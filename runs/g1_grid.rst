@@ -119,7 +119,10 @@ order (1,480 changes): the pin placer had placed every pin again around the new
 placement. Placing release 1.2's pins with place_pin left 284 pins 1 nm longer on M7,
 so flow/pins_1g.tcl now copies each pin's box from the placed release layout after
 the scan stitch and fixes it, and the pin placer leaves it there. The frozen check
-then passed (ports, pins, pin order, outline). That build is the grade's layout, whose
+then passed (ports, pins, pin order, outline). At placement that build read -22.7 ps
+of setup at SS with scan flops, clock gates, OCV and uncertainty in (``make 1g-flow
+FLOW_TARGET=place-report``, ideal clocks, within 5% of the period), and its global
+route left 2 gcell edges over their adjusted capacity, none short of tracks. That build is the grade's layout, whose
 figures are in runs/signoff_7.rst: setup +113.4 ps at SS against the flow's +107.6 ps,
 and drop 13.45 and 14.29 mV against D's 13.41 and 13.72 mV.
 
