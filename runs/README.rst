@@ -220,6 +220,55 @@ figure. The record of each run, with its cause and fix, is the file of its name.
      - 0
      - pass, no M8 or M9 marker
      - 9,052
+   * - g1_1 (1.0 GHz grade, release 1.2's floorplan and grid)
+     - GDS, sign-off timing, power and drop
+     - +128.1 (sign-off)
+     - 0
+     - +0.9 (FF)
+     - 0
+     - router 0; drop 16.2 / 15.9 mV, over 15.2
+     - -
+   * - g1_grid, trials A1, A2, B, C, E (runs/g1_grid.rst)
+     - GDS, sign-off power and drop
+     - +102.4 to +117.3 (flow)
+     - -
+     - -
+     - 0
+     - router 0; drop 13.5 to 16.2 mV on the worst rail
+     - -
+   * - g1_grid, trial D (SRAM stacks, payload columns 8 um west, outer pairs 6.5 um in)
+     - GDS, sign-off power and drop
+     - +98.6 (flow)
+     - -
+     - -
+     - 0
+     - router 0; drop 13.4 / 13.7 mV
+     - -
+   * - g1 (trial D with release 1.2's pins), development build
+     - whole sign-off of isq_1g, SIGNOFF PASS
+     - +113.4
+     - 0
+     - +3.2 (func), +1.1 (shift) at FF
+     - 0
+     - pass; router 0; drop 13.5 / 14.3 mV
+     - 9,026
+   * - signoff_7 (whole sign-off, releases 1.0 to 1.3, commit 02fb901)
+     - whole sign-off: isq, isq_eco1, isq_eco2 and isq_1g PASS; router 0 on ECO 2 and the
+       grade; review runs T1 and U1 miss
+     - +113.4 (grade)
+     - 0
+     - +3.2 (func), +1.1 (shift) at FF (grade)
+     - 0
+     - pass; router 0; drop 13.5 / 14.3 mV (grade)
+     - 9,026
+   * - release_4 (release bars of the grade, release 1.3)
+     - whole sign-off, SIGNOFF PASS
+     - +113.4
+     - 0
+     - +3.2 (func), +1.1 (shift) at FF
+     - 0
+     - pass; drop 13.5 / 14.3 mV
+     - 9,026
 
 The drop of ir_1 fell from 33.5 to 21.2 mV with the second grid. With the changed
 limits, ir_2 measured the second grid at 17.3 mV and the third grid (g4) at 13.2 mV;

@@ -4,15 +4,71 @@ Chilaw-ISQ is the integer scheduler of an out-of-order x86-class core, with flag
 renamed as operands. It renames four decoded uops a cycle, keeps them in four wakeup
 queues, and issues the oldest ready uop of each queue on its own port, so that a
 chain of dependent single-cycle uops issues one a cycle. The block `isq` is hardened
-flat in ASAP7 at 900 MHz, with 12 SRAM macros (eight 1R1W payload macros and four
-single-port checkpoint macros), an AXI4-Lite register slave with memory BIST, and a
-256-bit crossing bus that passes through it on its own flops.
+flat in ASAP7, with 12 SRAM macros (eight 1R1W payload macros and four single-port
+checkpoint macros), an AXI4-Lite register slave with memory BIST, and a 256-bit
+crossing bus that passes through it on its own flops.
 
-![Routed layout](runs/routed_eco1.png)
+There are two products of the same function for the same slot: the same outline,
+pins, pin order and bumps.
 
-The routed block of release 1.2: checkpoint SRAMs in the west column, the
-crossing-bus channel left of centre, the wakeup array in the middle and the payload
-SRAMs in two columns at the east edge. The signal wires are those of release 1.1.
+| Product | Core clock | Commit of its figures | Sign-off command | Signed off against every target |
+| --- | --- | --- | --- | --- |
+| Release 1.2 (`isq_eco2`) | 900 MHz (1.111 ns) | a4030a0 | SIGNOFF PASS (signoff_6, release_3) | no: review runs T1 and U1 miss |
+| Release 1.3, the 1.0 GHz grade (`isq_1g`) | 1.0 GHz (1.000 ns) | aaf1b76 (layout and sign-off of 02fb901) | SIGNOFF PASS (signoff_7, release_4) | no: review runs T1 and U1 miss |
+
+![Routed layout of the 1.0 GHz grade](runs/routed_1g.png)
+
+The routed 1.0 GHz grade: checkpoint SRAMs in the west column, the crossing-bus
+channel left of centre, the wakeup array in the middle and the payload SRAMs in two
+columns near the east edge, 8 um west of release 1.2's. Release 1.2's layout is in
+runs/routed_eco1.png.
+
+## Release 1.3: the 1.0 GHz grade
+
+Release 1.3 is release 1.2's function laid out again from its RTL at a 1.000 ns core
+clock, with the AXI4-Lite clock at 2.000 ns, in release 1.2's outline, pins, pin order
+and bumps. The sources are the frozen tree with the ECO 1 patch, with no further
+patch. Synthesis at the new clock and the flow's own repair met timing, and the
+grade's changes are in the layout: the payload columns stand 8 um nearer the bump
+column that feeds them, the outer payload pairs 6.5 um inward, and both kinds of SRAM
+have M5 and M6 stacks with V6 arrays of their own (doc/plan.rst, 1.0 GHz grade;
+runs/g1_grid.rst). Nothing of the 900 MHz releases changed: `make` rebuilds the final
+DEFs and netlists of releases 1.0, 1.1 and 1.2 byte for byte, and their GDS apart from
+the date stamps (signoff_7). Release 1.3 is commit aaf1b76. Its
+figures come from `make signoff` at commit 02fb901, whose layouts aaf1b76 rebuilds
+unchanged; aaf1b76 adds only the grade's hand-off views (`make 1g-views`), which were
+built and checked on that layout.
+
+**The sign-off command passes the grade, but it is not signed off against every
+target (Status).** `make signoff` from a clean checkout of commit 02fb901 (run
+signoff_7, runs/signoff_7.rst) gave SIGNOFF PASS for all four configurations, and the
+release run of `isq_1g` at commit aaf1b76 in the same clone (release_4,
+runs/release_4.rst) gave SIGNOFF PASS with 30 checks, record included. The router's
+own check finds no violation over the whole die, and our own checks pass on the
+grade's netlist and layout. The review runs T1 and U1 still miss on the grade's RTL,
+as on release 1.2's. Power and drop rest on typical-only SRAM views and are estimates.
+
+| Target | Limit | Result | Run |
+| --- | --- | --- | --- |
+| Core clock | 1.000 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty; AXI4-Lite 2.000 ns | setup +113.4 ps (func, SS), TNS 0; shift +3,370 ps | signoff_7 |
+| Hold | SS and FF, 8 ps uncertainty, both modes | func +10.6 ps (SS), +3.2 ps (FF); shift +10.6 ps (SS), +1.1 ps (FF) | signoff_7 |
+| Port budgets | uops in 450 ps, load tags 549, retire, recovery and crossing bus in 401, crossing bus out 401, issue and `uop_ready` out 500, AXI4-Lite 35% | sdc, constrained and slack pass | signoff_7 |
+| Static IR drop at the virus power | 15.2 mV a rail (19 mV at 1.25 times) | 13.5 mV VDD, 14.3 mV VSS; 16.9 and 17.9 mV at 1.25 times | signoff_7; scripts/ir_margin.py |
+| Drop at the SRAM columns, VDD | a gain of 7% on release 1.2's grid at 1.0 GHz | payload SRAMs 16.2 to 13.5 mV, checkpoint SRAMs 14.2 to 8.9 mV | g1_1, signoff_7 (runs/g1_grid.rst) |
+| Power on the virus | estimate | 86.0 mW at TT, 55.6 mW of it in the SRAMs | signoff_7 |
+| SLVT share | under 32% of cells | 6.0% (LVT 8.6%, RVT 85.4%) | scripts/cell_counts.py in signoff_7 |
+| Instances, utilization | about 56,000 placed at `ENTRIES` = 8 | 61,729 cells in the final layout, taps, fill and decap aside; 57.1% of the core | scripts/cell_counts.py in signoff_7 |
+| Outline, pins, pin order | release 1.2's | equal (frozen: ports, pins, pin order, outline) | signoff_7 |
+| Feed points and bumps | release 1.2's | 33 a rail, equal | make 1g-feed-points in signoff_7 |
+| Issue rate, latency, dependent gap | 3.95 a cycle, 7 cycles, 1 cycle | 4.00, 6, 1 at 1.000 ns | signoff_7 (bench) |
+| Router's DRC over the whole die | no violation | 0 | make 1g-router-drc in signoff_7 |
+| DRC, LVS, routing | no violation beyond a stock block's | pass | signoff_7 |
+| Equivalence of the final netlist with the grade's RTL | proved | equivalent | make 1g-equivalence in signoff_7 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 20 of 20 | signoff_7 |
+| Scan shift at 100 MHz, BIST, four-state reset, virus figures at 1.000 ns | pass | pass on all 16 chains, all 12 macros, the netlist; 4.00 issues a cycle on the virus | make 1g-own-checks in signoff_7 |
+| Hand-off views | GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC for each mode | built and checked (build/1g/handoff/) | make 1g-views at aaf1b76, in signoff_7's clone |
+
+Release 1.2 against the grade, path by path, with the drop maps: runs/grade_1g.rst.
 
 ## Release 1.2
 
@@ -95,6 +151,19 @@ runs/release_1.rst.
 
 ## Status
 
+Closed with release 1.3:
+
+- The 1.0 GHz grade: SIGNOFF PASS for `isq_1g` with the grade's locked limits, the
+  router's check clean over the whole die, drop 13.5 and 14.3 mV against 15.2 mV, and
+  our own checks passing on its netlist and layout (runs/signoff_7.rst).
+- The drop at the SRAM columns at the higher power (findings X3, G1 to G3): the
+  payload SRAMs went from 16.2 to 13.5 mV and the checkpoint SRAMs from 14.2 to
+  8.9 mV on VDD, with the bumps, feed points and M7 over the columns as in release 1.2
+  (runs/g1_grid.rst).
+- The M7 supply straps across ECO 2 (finding X1): `make eco2-supply-check` finds the
+  VDD and VSS wires and vias up to M7 of the ECO 2 layout equal to ECO 1's, in `make
+  signoff`, and fails on a copy with one M7 strap moved.
+
 Closed with release 1.2:
 
 - The M8 and M9 straps within the layers' spacing rules (finding V1): the router's
@@ -121,17 +190,21 @@ Open:
   handled, since the block cannot tell a stopped pin from a rising edge before the
   edge. The integration notes forbid it, test=axi_stopped_busy shows it, and it stands
   in signoff/pending.
-- `make eco2-review` fails on these two runs, so `make signoff` ends with an error.
-- The drop margin is thin: 14.7 mV against 15.2 on VDD, and 18.4 mV against 19 at
-  1.25 times the power.
+- `make eco2-review` and `make 1g-review` fail on these two runs, so `make signoff`
+  ends with an error. The grade's RTL is release 1.2's, so it misses them alike.
+- Release 1.2's drop margin is thin: 14.7 mV against 15.2 on VDD, and 18.4 mV
+  against 19 at 1.25 times the power. The grade's is 0.9 mV on VSS (14.3 mV), in the
+  short rows between the two northern payload pairs.
 - One mutant survives the sign-off benches, an extra payload read during BIST
   writes, which no port shows. tests/test_bist_march.py catches it at the macro pins.
   At the release bars, which count the design's own bench alone, a second one
   survives in the slave's handling of a held-low pin, which the review bench's
   test=axi_stopped catches (runs/release_2.rst).
-- The sign-off counts each payload SRAM at 5.0 mW and each checkpoint SRAM at 3.0 mW
-  on the virus, where the specification takes 2.0 and 1.5 mW for IR, so the measured
-  drop includes about 30 mW more than the specification's load.
+- Release 1.2's sign-off counts each payload SRAM at 5.0 mW and each checkpoint SRAM
+  at 3.0 mW on the virus, where the specification takes 2.0 and 1.5 mW for IR, so the
+  measured drop includes about 30 mW more than the specification's load. The grade's
+  limits add nothing to Liberty's power (5.53 and 2.82 mW at 1.000 ns), which is still
+  above the specification's figures.
 - The frozen table of ECO 2 keeps M1 to V6 but not M7, since the sign-off's check
   counts the M7-M8 vias as M7's and they move with the M8 straps. The goal of two
   rerouted nets (VDD and VSS) holds the M7 wires of every other net.
@@ -147,7 +220,8 @@ The test command, which CI runs, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutation checks on
 release 1.0 and on the patched sources of ECO 1, the lock and design checks of ECO
-2's configuration, the model and script tests, synthesis and the flow through placement,
+2's configuration, the lock, design and bench checks of the grade's configuration at
+1.000 ns, the model and script tests, synthesis and the flow through placement,
 the equivalence check of the placed netlist, our own netlist checks on it, the early
 sign-off run on the placed layout, and the floorplan and scan target check.
 
@@ -158,11 +232,19 @@ and proves that netlist equivalent to the patched RTL. It then applies ECO 2 to 
 filled ECO 1 database (`make eco2`), builds and checks the hand-off views from the
 ECO 2 database (build/handoff/: GDS, LEF, Liberty for each corner, netlist, SPEF for
 each corner, an SDC for each mode and the routed database), proves the ECO 2 netlist
-equivalent to the patched RTL, and runs the whole sign-off of the three
-configurations (signoff/isq.toml, signoff/isq_eco1.toml and signoff/isq_eco2.toml).
-Last come the router's own DRC check of the ECO 2 database and our own checks on the
-ECO 2 netlist and layout: scan shift, BIST, the four-state reset check, the cell
-counts, the power-virus figures, the IR margin and the review runs. Other targets:
+equivalent to the patched RTL. It lays out the 1.0 GHz grade from its own patched
+copy of the sources (`make 1g`: grade/1g.mk, flow/config_1g.mk) and proves its final
+netlist equivalent to that RTL, and runs the whole sign-off of the four
+configurations (signoff/isq.toml, signoff/isq_eco1.toml, signoff/isq_eco2.toml and
+signoff/isq_1g.toml). Last come the router's own DRC check of the ECO 2 and grade
+databases, the comparison of ECO 2's supply shapes up to M7 with ECO 1's and its
+altered copy, the grade's feed points against release 1.2's, and our own checks on
+the ECO 2 and grade netlists and layouts: scan shift, BIST, the four-state reset
+check, the cell counts, the power-virus figures, the IR margin and the review runs.
+The hand-off views of release 1.2 go to build/handoff/, and those of the grade
+(`make 1g-views`) to build/1g/handoff/.
+Other targets: `make 1g-place`, `make 1g-global-route`, `make 1g-flow
+FLOW_TARGET=NAME`, `make 1g-pictures`,
 `make synth`, `make place`, `make final`, `make views`, `make check-views`, `make
 eco1-synth`, `make eco1`, `make eco1-frozen`, `make eco1-picture`, `make eco2`, `make
 eco2-picture`, `make router-drc DRC_DB=FILE`, `make release-router-drc` (the same
@@ -173,8 +255,9 @@ only when the content of its inputs changes. build/ holds every generated file.
 The project needs:
 
 - the `signoff` command, which is the project's sign-off (configurations in
-  signoff/isq.toml, signoff/isq_eco1.toml and signoff/isq_eco2.toml, locked limits
-  in signoff/isq.limits.toml);
+  signoff/isq.toml, signoff/isq_eco1.toml, signoff/isq_eco2.toml and
+  signoff/isq_1g.toml, locked limits in signoff/isq.limits.toml and
+  signoff/isq_1g.limits.toml);
 - the synthesis tool, the router, the simulator and the equivalence checker listed
   in tools/README.rst, with their versions and the step each one runs;
 - OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, OpenSTA,
@@ -187,11 +270,12 @@ The project needs:
 | --- | --- |
 | rtl/ | SystemVerilog RTL of release 1.0, one module a file |
 | eco/ | ECO 1: the patch of the RTL, testbenches, cases and constraints, and its make rules; the make rules of ECO 2 |
+| grade/ | make rules of the 1.0 GHz grade |
 | sim/ | our own models of the two SRAM macros |
 | tb/ | the top-level testbench, the review testbench, unit benches and netlist benches |
 | model/ | the reference model and the case generators |
 | tests/ | model and script tests, cases (tests/cases/) |
-| constraints/ | SDC for `func`, `shift` and the flow |
+| constraints/ | SDC for `func`, `shift` and the flow, and the grade's `func` and flow SDC |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, hold ECO, functional and top-grid ECO, router DRC and view stages |
 | tools/ | tool settings and versions |
 | scripts/ | our own checks |
