@@ -68,6 +68,7 @@ include scripts/checks.mk
 include eco/eco1.mk
 include eco/eco2.mk
 include grade/1g.mk
+include dense/dense.mk
 
 # TARGETS
 .PHONY: synth equivalence ci signoff clean
@@ -96,6 +97,8 @@ ci-function:
 	signoff run $(ECO2_CONFIG) --only lock,design --out $(BUILD)/signoff/ci_eco2
 	$(MAKE) 1g-source
 	signoff run $(G1_CONFIG) --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_1g
+	$(MAKE) dense-source
+	signoff run $(DENSE_CONFIG) --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_dense
 
 ci-layout:
 	$(MAKE) place
@@ -108,10 +111,10 @@ ci-layout:
 
 # Full run outside CI: release 1.0 to GDS and its sign-off, ECO 1 on its routed
 # database, ECO 2 on the filled ECO 1 database with the hand-off views, the 1.0 GHz
-# grade from its RTL with its own views, equivalence of the final netlists, the sign-off of all four,
-# the router's own check of the ECO 2 and grade databases, our own checks of the
-# ECO 2 and grade layouts and the review runs. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# grade and the dense derivative from their RTL with their own views, equivalence of
+# the final netlists, the sign-off of all five, the router's own check of the ECO 2,
+# grade and derivative databases, our own checks of those layouts and the review
+# runs. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 signoff:
@@ -126,11 +129,15 @@ signoff:
 	$(MAKE) 1g
 	$(MAKE) 1g-views
 	$(MAKE) 1g-equivalence
+	$(MAKE) dense
+	$(MAKE) dense-views
+	$(MAKE) dense-equivalence
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(G1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(DENSE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco2-router-drc || status=1; \
 	$(MAKE) eco2-supply-check || status=1; \
 	$(MAKE) eco2-supply-check-altered || status=1; \
@@ -140,8 +147,14 @@ signoff:
 	$(MAKE) 1g-feed-points || status=1; \
 	$(MAKE) 1g-own-checks || status=1; \
 	$(MAKE) 1g-ir-margin || status=1; \
+	$(MAKE) dense-router-drc || status=1; \
+	$(MAKE) dense-feed-points || status=1; \
+	$(MAKE) dense-floorplan-check || status=1; \
+	$(MAKE) dense-own-checks || status=1; \
+	$(MAKE) dense-ir-margin || status=1; \
 	$(MAKE) eco2-review || status=1; \
 	$(MAKE) 1g-review || status=1; \
+	$(MAKE) dense-review || status=1; \
 	exit $$status
 
 clean:

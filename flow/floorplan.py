@@ -128,6 +128,9 @@ def main():
                              "after the bumps are placed for the bands")
     parser.add_argument("--payload-west", type=float, default=0.0, metavar="UM",
                         help="move both payload columns this far west, after the bumps are placed")
+    parser.add_argument("--pairs-at-bumps", type=float, metavar="GAP",
+                        help="place the payload pairs two about each bump row, GAP um apart across the row, "
+                             "in place of one a band")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
@@ -165,10 +168,12 @@ def main():
         if abs(rows * ROW - args.core[1]) > 1e-6 or rows % 2:
             sys.exit(f"floorplan.py: a core {args.core[1]} um high is no even number of rows")
     sites = rows * 15 // 2
+    if args.core:
+        sites = round(args.core[0] / SITE)
     core_width = round(sites * SITE, 4)
     core_height = round(rows * ROW, 4)
     if args.core and abs(core_width - args.core[0]) > 1e-6:
-        sys.exit(f"floorplan.py: a core {args.core[1]} um high is {core_width} um wide, not {args.core[0]}")
+        sys.exit(f"floorplan.py: a core {args.core[0]} um wide is no whole number of sites")
     die_width = round(core_width + 2 * MARGIN_X, 4)
     die_height = round(core_height + 2 * MARGIN_Y, 4)
     core_left, core_bottom = MARGIN_X, MARGIN_Y
@@ -212,6 +217,28 @@ def main():
 
     # BUMPS
     worst, offset_x, offset_y, bumps = place_bumps(die_width, die_height, pair_centres)
+
+    # In a core too short for a pair a band, two pairs stand about each bump row,
+    # GAP apart, queue 0 north, so each pair has the pad of its row beside it.
+    if args.pairs_at_bumps is not None:
+        rows_y = sorted({y for _, _, y in bumps}, reverse=True)
+        if len(rows_y) != 2:
+            sys.exit(f"floorplan.py: {len(rows_y)} bump rows; pairs about the rows need two")
+        centres = []
+        for row_y in rows_y:
+            step = (payload_height + args.pairs_at_bumps) / 2
+            centres += [row_y + step, row_y - step]
+        payload_slots = []
+        pair_centres = []
+        for queue, centre in enumerate(centres):
+            y = snap(centre - payload_height / 2, MACRO_STEP_Y)
+            if y < core_bottom + HALO or y + payload_height > core_top - HALO:
+                sys.exit(f"floorplan.py: the pair of queue {queue} at y {y} leaves the core's halo")
+            inner, outer = payloads[2 * queue], payloads[2 * queue + 1]
+            payload_slots.append((inner, inner_x, y, "R0"))
+            payload_slots.append((outer, outer_x, y, "MY"))
+            pair_centres.append(((inner_x + outer_x + payload_width) / 2, y + payload_height / 2))
+        worst = max(max(nearest(bumps, "VDD", x, y), nearest(bumps, "VSS", x, y)) for x, y in pair_centres)
 
     # The outer pairs sit farthest from the bump rows, so they may be pulled inward, and
     # both columns may move west toward the bump column between them and the logic.
@@ -288,6 +315,8 @@ def main():
         f"{outer_x - inner_x - payload_width:.2f} um",
         f"bump offset         {offset_x} {offset_y} um, worst pair to a bump of each rail {worst:.1f} um",
     ]
+    if args.pairs_at_bumps is not None:
+        summary.append(f"payload pairs       two about each bump row, {args.pairs_at_bumps} um apart across it")
     if args.payload_pull or args.payload_west:
         summary.append(f"payload moves       {args.payload_west} um west, outer pairs {args.payload_pull} um inward; "
                        f"pins and bumps as for the columns above")
