@@ -12,6 +12,9 @@ UTILIZATION_TOLERANCE_PCT = 1.0
 PLACED_UTILIZATION_MAX_PCT = 65.0  # denser legalization has cost timing
 ASPECT = 1.5                    # width over height, die and core
 ASPECT_TOLERANCE = 0.01
+MARGIN_X_UM = 1.62              # die edge to core, release 1.2
+MARGIN_Y_UM = 1.08
+LENGTH_TOLERANCE_UM = 0.0005
 INSTANCES_TARGET = 50000        # as placed, taps and buffers included
 INSTANCES_TOLERANCE = 0.20
 KEEP_OUT_UM = 2.0               # free ring around every macro
@@ -110,8 +113,15 @@ def read_def(path, sites):
     design["die"] = (min(xs) / scale, min(ys) / scale, max(xs) / scale, max(ys) / scale)
 
     rows = []
-    for match in re.finditer(r"^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)"
-                             r"(?:\s+STEP\s+(\d+)\s+(\d+))?", text, re.M):
+    row_area = 0.0
+    statements = re.sub(r"^\s*PROPERTYDEFINITIONS\b.*?^\s*END\s+PROPERTYDEFINITIONS\b", "", text, flags=re.M | re.S)
+    for line in statements.splitlines():
+        if not re.match(r"\s*ROW\s", line):
+            continue
+        match = re.fullmatch(r"\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)"
+                             r"(?:\s+STEP\s+(\d+)\s+(\d+))?\s*;\s*", line)
+        if not match:
+            raise InputError(f"{path}: unreadable row '{line.strip()[:60]}'")
         site, x, y, count_x, count_y = match.group(1), int(match.group(2)), int(match.group(3)), \
             int(match.group(4)), int(match.group(5))
         if site not in sites:
@@ -121,9 +131,11 @@ def read_def(path, sites):
         step_y = int(match.group(7)) / scale if match.group(7) else height
         rows.append((x / scale, y / scale, x / scale + (count_x - 1) * step_x + width,
                      y / scale + (count_y - 1) * step_y + height))
+        row_area += count_x * count_y * width * height
     if not rows:
         raise InputError(f"{path}: no ROW")
     design["rows"] = rows
+    design["row_area"] = row_area
 
     components = {}
     for entry in section(text, "COMPONENTS", path):
@@ -183,13 +195,17 @@ def read_def(path, sites):
 def read_make_settings(path, known=None):
     """Variables assigned in a make file, with $(NAME) expanded and included files that exist."""
     settings = dict(known or {})
+    here = str(Path(path).parent) + "/"
     for line in Path(path).read_text().splitlines():
         line = line.split("#", 1)[0].strip()
-        include = re.match(r"^-?include\s+(.+)$", line)
+        include = re.match(r"^(-?)include\s+(.+)$", line)
         if include:
-            for name in expand(include.group(1), settings).split():
+            names = include.group(2).replace("$(dir $(lastword $(MAKEFILE_LIST)))", here)
+            for name in expand(names, settings).split():
                 if os.path.isfile(name):
                     settings = read_make_settings(name, settings)
+                elif not include.group(1):
+                    raise InputError(f"{path}: included file {name} does not exist")
             continue
         match = re.match(r"^(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*([?:+]?=)\s*(.*)$", line)
         if not match:
@@ -394,8 +410,11 @@ def box_of(component, masters):
     return (x, y, x + width, y + height)
 
 
-def check_outline(report, design, core):
+def check_outline(report, design, core, size=None):
     die = design["die"]
+    if size:
+        check_core_size(report, design, core, size)
+        return
     for name, box in (("die", die), ("core", core)):
         ratio = (box[2] - box[0]) / (box[3] - box[1])
         report.item(abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE, "outline",
@@ -403,13 +422,40 @@ def check_outline(report, design, core):
                     f"{100 * ASPECT_TOLERANCE:.0f}%)")
 
 
-def check_utilization(report, design, masters, core, netlist_cells):
+def check_core_size(report, design, core, size):
+    die = design["die"]
+    rows = design["rows"]
+    spread = (min(row[0] for row in rows), min(row[1] for row in rows),
+              max(row[2] for row in rows), max(row[3] for row in rows))
+    width, height = size
+    fits = all(abs(box[2] - box[0] - width) <= LENGTH_TOLERANCE_UM and abs(box[3] - box[1] - height)
+               <= LENGTH_TOLERANCE_UM for box in (core, spread))
+    text = f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um"
+    if any(abs(a - b) > LENGTH_TOLERANCE_UM for a, b in zip(core, spread)):
+        text += f", rows span {spread[2] - spread[0]:.3f} x {spread[3] - spread[1]:.3f} um"
+    report.item(fits, "outline", f"{text} (exactly {width:g} x {height:g})")
+
+    margins = (core[0] - die[0], die[2] - core[2], core[1] - die[1], die[3] - core[3])
+    expected = (MARGIN_X_UM, MARGIN_X_UM, MARGIN_Y_UM, MARGIN_Y_UM)
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    report.item(all(abs(a - b) <= LENGTH_TOLERANCE_UM for a, b in zip(margins, expected)), "outline",
+                f"die {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:.1f} um2, margins "
+                f"{margins[0]:.3f} and {margins[1]:.3f} west and east, {margins[2]:.3f} and {margins[3]:.3f} "
+                f"south and north ({MARGIN_X_UM} and {MARGIN_Y_UM})")
+
+
+def cell_area(masters, master):
+    return masters[master]["size"][0] * masters[master]["size"][1]
+
+
+def check_utilization(report, design, masters, core, netlist_cells, target=UTILIZATION_PCT,
+                      rows_max=PLACED_UTILIZATION_MAX_PCT):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = sum(masters[master]["size"][0] * masters[master]["size"][1] for master, _ in netlist_cells)
     floorplan = 100 * area / core_area
-    report.item(abs(floorplan - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, "utilization",
+    report.item(abs(floorplan - target) <= UTILIZATION_TOLERANCE_PCT, "utilization",
                 f"{floorplan:.1f}% of the core at floorplan (synthesized cells and macros; target "
-                f"{UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f})")
+                f"{target:g} +/- {UTILIZATION_TOLERANCE_PCT:.0f})")
 
     placed = [component for component in design["components"].values()
               if masters[component["master"]]["class"] not in ("CORE WELLTAP", "CORE SPACER")]
@@ -417,6 +463,17 @@ def check_utilization(report, design, masters, core, netlist_cells):
     report.item(100 * placed_area / core_area <= PLACED_UTILIZATION_MAX_PCT, "utilization",
                 f"{100 * placed_area / core_area:.1f}% of the core as placed, taps aside (at most "
                 f"{PLACED_UTILIZATION_MAX_PCT:.0f})")
+
+    # Over the rows
+    row_area = design["row_area"]
+    standard = [c["master"] for c in placed if c["location"] is not None
+                and masters[c["master"]]["class"].startswith("CORE")]
+    synthesized_standard = [master for master, _ in netlist_cells if masters[master]["class"].startswith("CORE")]
+    over_rows = 100 * sum(cell_area(masters, master) for master in standard) / row_area
+    report.item(over_rows <= rows_max, "rows",
+                f"placed cells over the rows {over_rows:.1f}% (at most {rows_max:g}), synthesized cells "
+                f"{100 * sum(cell_area(masters, master) for master in synthesized_standard) / row_area:.1f}% "
+                f"at floorplan, {row_area:.1f} um2 of rows")
 
     count = len(design["components"])
     taps = sum(1 for c in design["components"].values() if masters[c["master"]]["class"] == "CORE WELLTAP")
@@ -666,6 +723,12 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--make-var", action="append", default=[], metavar="NAME=VALUE",
                         help="a variable that make gives the flow settings, such as WORK_HOME")
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the core's size in um, checked with the die margins in place of 3:2")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT, metavar="PCT",
+                        help="synthesized cells and macros over the core at floorplan")
+    parser.add_argument("--rows-max", type=float, default=PLACED_UTILIZATION_MAX_PCT, metavar="PCT",
+                        help="placed standard cells over the rows, taps and fillers aside")
     args = parser.parse_args()
 
     report = Report(read_pending(args.pending))
@@ -686,8 +749,8 @@ def main():
         netlist_cells = read_netlist_cells(args.netlist, masters)
 
         core = outline(design, settings)
-        check_outline(report, design, core)
-        check_utilization(report, design, masters, core, netlist_cells)
+        check_outline(report, design, core, args.core)
+        check_utilization(report, design, masters, core, netlist_cells, args.utilization, args.rows_max)
         check_macros(report, design, masters, core)
         check_pins(report, design, edges)
         check_layers(report, design, settings)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import math
 from pathlib import Path
 
 DBU = 1000
@@ -10,8 +11,6 @@ ROWS = 444
 SITES = ROWS * 15 // 2
 MARGIN_X = 1.62
 MARGIN_Y = 1.08
-CORE = (MARGIN_X, MARGIN_Y, MARGIN_X + SITES * SITE_WIDTH, MARGIN_Y + ROWS * ROW_HEIGHT)
-DIE = (0.0, 0.0, CORE[2] + MARGIN_X, CORE[3] + MARGIN_Y)
 
 CHECKPOINT = ("fakeram_32x46", 6.08, 11.2)
 PAYLOAD = ("fakeregfile_32x46", 6.08, 16.8)
@@ -54,18 +53,23 @@ def bits(name, width):
     return [name] if width == 1 else [f"{name}[{index}]" for index in range(width)]
 
 
-def macros(defect):
+def outline(rows):
+    core = (MARGIN_X, MARGIN_Y, MARGIN_X + SITES * SITE_WIDTH, MARGIN_Y + rows * ROW_HEIGHT)
+    return core, (0.0, 0.0, core[2] + MARGIN_X, core[3] + MARGIN_Y)
+
+
+def macros(defect, core):
     placed = []
     column_height = 4 * CHECKPOINT[2] + 3 * 1.08
-    top = CORE[1] + ((CORE[3] - CORE[1]) + column_height) / 2
+    top = core[1] + ((core[3] - core[1]) + column_height) / 2
     for index in range(4):
         y = top - (index + 1) * CHECKPOINT[2] - index * 1.08
-        placed.append((f"u_front.u_checkpoints.bank_{index}.u_macro", CHECKPOINT, CORE[0] + 18.0, y, "FN"))
-    outer_x = CORE[2] - 16.0 - KEEP_OUT - PAYLOAD[1]
+        placed.append((f"u_front.u_checkpoints.bank_{index}.u_macro", CHECKPOINT, core[0] + 18.0, y, "FN"))
+    outer_x = core[2] - 16.0 - KEEP_OUT - PAYLOAD[1]
     inner_x = outer_x - 8.1 - PAYLOAD[1]
-    band = (CORE[3] - CORE[1]) / 4
+    band = (core[3] - core[1]) / 4
     for queue in range(4):
-        y = CORE[3] - (queue + 0.5) * band - PAYLOAD[2] / 2
+        y = core[3] - (queue + 0.5) * band - PAYLOAD[2] / 2
         outer_orient = "N" if defect == "payload_orientation" else "FN"
         placed.append((f"u_sched.queue_{queue}.payload_0.u_macro", PAYLOAD, inner_x, y, "N"))
         placed.append((f"u_sched.queue_{queue}.payload_1.u_macro", PAYLOAD, outer_x, y, outer_orient))
@@ -95,43 +99,60 @@ def cells(defect):
     return chains, others
 
 
-def place_rows(instances, blocked):
+def place_rows(instances, blocked, core):
     """Packs cells into the rows from the south-west, around the blocked boxes."""
+    rows = round((core[3] - core[1]) / ROW_HEIGHT)
     placed = []
     row = 0
-    x = CORE[0]
+    x = core[0]
     for name, (master, width) in instances:
         while True:
-            if row >= ROWS:
+            if row >= rows:
                 raise SystemExit("make_layout.py: the cells do not fit")
-            y = CORE[1] + row * ROW_HEIGHT
+            y = core[1] + row * ROW_HEIGHT
             hit = [box for box in blocked if x < box[2] and x + width > box[0] and y < box[3] and y + ROW_HEIGHT > box[1]]
             if hit:
                 x = round(max(box[2] for box in hit) + SITE_WIDTH, 3)
-            elif x + width > CORE[2]:
+            elif x + width > core[2]:
                 row += 1
-                x = CORE[0]
+                x = core[0]
             else:
                 break
-        x = round(round((x - CORE[0]) / SITE_WIDTH) * SITE_WIDTH + CORE[0], 3)
-        placed.append((name, master, x, CORE[1] + row * ROW_HEIGHT, "N" if row % 2 == 0 else "FS"))
+        x = round(round((x - core[0]) / SITE_WIDTH) * SITE_WIDTH + core[0], 3)
+        placed.append((name, master, x, core[1] + row * ROW_HEIGHT, "N" if row % 2 == 0 else "FS"))
         x += width
     return placed
 
 
-def pins(defect):
+def row_pieces(blocked, core):
+    """Rows as the flow cuts them, without the sites that a blocked box covers."""
+    pieces = []
+    for row in range(round((core[3] - core[1]) / ROW_HEIGHT)):
+        y = core[1] + row * ROW_HEIGHT
+        start = 0
+        for box in sorted(box for box in blocked if box[1] < y + ROW_HEIGHT and box[3] > y):
+            end = math.floor((box[0] - core[0]) / SITE_WIDTH)
+            if end > start:
+                pieces.append((row, start, end - start))
+            start = max(start, math.ceil((box[2] - core[0]) / SITE_WIDTH))
+        if start < SITES:
+            pieces.append((row, start, SITES - start))
+    return pieces
+
+
+def pins(defect, die):
     entries = []
     for edge, groups in PORTS.items():
         names = [(bit, direction) for name, width, direction in groups for bit in bits(name, width)]
-        length = (DIE[3] - DIE[1]) if edge in ("west", "east") else (DIE[2] - DIE[0])
+        length = (die[3] - die[1]) if edge in ("west", "east") else (die[2] - die[0])
         step = length / (len(names) + 1)
         for index, (name, direction) in enumerate(names):
             place = edge
             if defect == "pin_edge" and name == "uop_valid[0]":
                 place = "east"
             along = (index + 1) * step
-            x, y, layer = {"west": (DIE[0], along, "M4"), "east": (DIE[2], along, "M4"),
-                           "south": (along, DIE[1], "M5"), "north": (along, DIE[3], "M5")}[place]
+            x, y, layer = {"west": (die[0], along, "M4"), "east": (die[2], along, "M4"),
+                           "south": (along, die[1], "M5"), "north": (along, die[3], "M5")}[place]
             entries.append(f"- {name} + NET {name} + DIRECTION {direction} + USE SIGNAL\n"
                            f"  + PORT\n    + LAYER {layer} ( -12 -12 ) ( 12 12 )\n"
                            f"    + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
@@ -139,7 +160,7 @@ def pins(defect):
         direction = "INPUT"
         entries.append(f"- {net} + NET {net} + SPECIAL + DIRECTION {direction} + USE {'POWER' if net == 'VDD' else 'GROUND'}\n"
                        f"  + PORT\n    + LAYER M9 ( -8000 -8000 ) ( 8000 8000 )\n"
-                       f"    + FIXED ( {dbu(DIE[2] / 2)} {dbu(DIE[3] / 2)} ) N ;")
+                       f"    + FIXED ( {dbu(die[2] / 2)} {dbu(die[3] / 2)} ) N ;")
     return entries
 
 
@@ -170,38 +191,42 @@ def nets(chains):
     return connections
 
 
-def write_case(folder, defect=None):
+def write_case(folder, defect=None, rows=ROWS):
     if defect not in (None,) + DEFECTS:
         raise SystemExit(f"make_layout.py: no defect {defect}")
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
-    placed_macros = macros(defect)
+    core, die = outline(rows)
+    placed_macros = macros(defect, core)
     chains, others = cells(defect)
     keep_out = 0.5 if defect == "keep_out" else KEEP_OUT
     blocked = [(x - keep_out, y - keep_out, x + width + keep_out, y + height + keep_out)
                for _, (_, width, height), x, y, _ in placed_macros]
     flops = [(name, FLOP) for chain in chains for name in chain]
-    placed_cells = place_rows(flops + others, blocked)
+    placed_cells = place_rows(flops + others, blocked, core)
+    halos = [(x - KEEP_OUT, y - KEEP_OUT, x + width + KEEP_OUT, y + height + KEEP_OUT)
+             for _, (_, width, height), x, y, _ in placed_macros]
 
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN isq ;",
              f"UNITS DISTANCE MICRONS {DBU} ;",
-             f"DIEAREA ( {dbu(DIE[0])} {dbu(DIE[1])} ) ( {dbu(DIE[2])} {dbu(DIE[3])} ) ;"]
-    for row in range(ROWS):
-        lines.append(f"ROW ROW_{row} asap7sc7p5t {dbu(CORE[0])} {dbu(CORE[1] + row * ROW_HEIGHT)} "
-                     f"{'N' if row % 2 == 0 else 'FS'} DO {SITES} BY 1 STEP {dbu(SITE_WIDTH)} 0 ;")
+             f"DIEAREA ( {dbu(die[0])} {dbu(die[1])} ) ( {dbu(die[2])} {dbu(die[3])} ) ;"]
+    for index, (row, start, count) in enumerate(row_pieces(halos, core)):
+        lines.append(f"ROW ROW_{index} asap7sc7p5t {dbu(core[0] + start * SITE_WIDTH)} "
+                     f"{dbu(core[1] + row * ROW_HEIGHT)} {'N' if row % 2 == 0 else 'FS'} "
+                     f"DO {count} BY 1 STEP {dbu(SITE_WIDTH)} 0 ;")
     components = [f"- {name} {master} + FIXED ( {dbu(x)} {dbu(y)} ) {orient} ;"
                   for name, (master, _, _), x, y, orient in placed_macros]
     components += [f"- {name} {master} + PLACED ( {dbu(x)} {dbu(y)} ) {orient} ;"
                    for name, master, x, y, orient in placed_cells]
     lines += [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
-    pin_entries = pins(defect)
+    pin_entries = pins(defect, die)
     lines += [f"PINS {len(pin_entries)} ;"] + pin_entries + ["END PINS"]
     lines += ["SPECIALNETS 2 ;"]
     for net in ("VDD", "VSS"):
         lines.append(f"- {net} ( * {net} ) + USE {'POWER' if net == 'VDD' else 'GROUND'}\n"
-                     f"  + ROUTED M1 18 + SHAPE FOLLOWPIN ( {dbu(CORE[0])} {dbu(CORE[1])} ) ( {dbu(CORE[2])} * )\n"
-                     f"    NEW M8 1000 + SHAPE STRIPE ( {dbu(10)} {dbu(CORE[1])} ) ( * {dbu(CORE[3])} )\n"
-                     f"    NEW M9 4000 + SHAPE STRIPE ( {dbu(CORE[0])} {dbu(20)} ) ( {dbu(CORE[2])} * ) ;")
+                     f"  + ROUTED M1 18 + SHAPE FOLLOWPIN ( {dbu(core[0])} {dbu(core[1])} ) ( {dbu(core[2])} * )\n"
+                     f"    NEW M8 1000 + SHAPE STRIPE ( {dbu(10)} {dbu(core[1])} ) ( * {dbu(core[3])} )\n"
+                     f"    NEW M9 4000 + SHAPE STRIPE ( {dbu(core[0])} {dbu(20)} ) ( {dbu(core[2])} * ) ;")
     lines.append("END SPECIALNETS")
     connections = nets(chains)
     lines.append(f"NETS {len(connections)} ;")
@@ -217,8 +242,8 @@ def write_case(folder, defect=None):
     (folder / "isq.v").write_text("\n".join(netlist + ["endmodule"]) + "\n")
 
     (folder / "config.mk").write_text(
-        f"export CORE_AREA = {CORE[0]} {CORE[1]} {CORE[2]:.4f} {CORE[3]:.4f}\n"
-        f"export DIE_AREA = {DIE[0]} {DIE[1]} {DIE[2]:.4f} {DIE[3]:.4f}\n"
+        f"export CORE_AREA = {core[0]} {core[1]} {core[2]:.4f} {core[3]:.4f}\n"
+        f"export DIE_AREA = {die[0]} {die[1]} {die[2]:.4f} {die[3]:.4f}\n"
         "export MIN_ROUTING_LAYER = M2\nexport MAX_ROUTING_LAYER = M7\n")
     listed = [{"scan_in": f"scan_in[{index}]", "scan_out": f"scan_out[{index}]",
                "clock": "s_axi_aclk" if index == CHAINS - 1 else "clk", "length": len(chain), "flops": chain}
@@ -233,8 +258,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--defect", choices=DEFECTS)
+    parser.add_argument("--rows", type=int, default=ROWS)
     args = parser.parse_args()
-    write_case(args.folder, args.defect)
+    write_case(args.folder, args.defect, args.rows)
 
 
 if __name__ == "__main__":
