@@ -128,6 +128,8 @@ def main():
                              "after the bumps are placed for the bands")
     parser.add_argument("--payload-west", type=float, default=0.0, metavar="UM",
                         help="move both payload columns this far west, after the bumps are placed")
+    parser.add_argument("--bump-offset", type=float, nargs=2, metavar=("X", "Y"),
+                        help="keep this offset of the bump grid, in um, in place of the one fitted to the pairs")
     parser.add_argument("--pairs-at-bumps", type=float, metavar="GAP",
                         help="place the payload pairs two about each bump row, GAP um apart across the row, "
                              "in place of one a band")
@@ -217,6 +219,13 @@ def main():
 
     # BUMPS
     worst, offset_x, offset_y, bumps = place_bumps(die_width, die_height, pair_centres)
+    if args.bump_offset:
+        offset_x, offset_y = args.bump_offset
+        half = BUMP_PAD / 2
+        bumps = bump_grid(die_width - half, die_height - half, offset_x, offset_y)
+        if offset_x < half or offset_y < half or not any(n == "VSS" for n, _, _ in bumps):
+            sys.exit(f"floorplan.py: the bump offset {offset_x} {offset_y} leaves a pad off the die or no VSS bump")
+        worst = max(max(nearest(bumps, "VDD", x, y), nearest(bumps, "VSS", x, y)) for x, y in pair_centres)
 
     # In a core too short for a pair a band, two pairs stand about each bump row,
     # GAP apart, queue 0 north, so each pair has the pad of its row beside it.
