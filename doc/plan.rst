@@ -1192,6 +1192,252 @@ the clock tree, repair to an 80 ps setup margin, routing, fill and the hold ECO 
 release 1.2's stages.
 
 
+Dense derivative
+----------------
+
+The derivative ``isq_dense`` is release 1.2's function at 900 MHz laid out again from
+its RTL for a denser core's slot, 12% smaller. Clocks, corners, port budgets, the
+drop limit and the benches are release 1.2's, and so are the sources (the frozen tree
+with the ECO 1 patch, ENTRIES 8, all 12 SRAMs) and both modes' constraints. Only the
+outline is new, as a goal of its own: the die at most 16,310 um2.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die keeps release 1.2's width and loses 50 rows: 166.86 x 97.74 um (16,308.9
+um2), with a core of 163.62 x 95.58 um, 3030 sites by 354 rows of 0.27 um. The width
+stays because the bumps keep their 50 um pitch and 16 um pads. Four bump columns need
+166 um, and a 3:2 die of the same area, 156.4 um wide, would hold three, so each rail
+would have three bumps instead of four, each carrying a third more current.
+
+Utilization is measured over the rows as well as over the core, since the macros, their
+2 um halos and the row pieces dropped beside them take the same area in both dies.
+The figures below are from the floorplan check and the global placement log of each
+layout (release 1.2's placement is release 1.0's, which ECO 1 kept).
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Release 1.2
+     - Derivative
+   * - Core (um2)
+     - 17,848
+     - 15,639
+   * - Rows (um2)
+     - 15,262
+     - 13,060
+   * - Macros, halos and dropped row pieces (um2)
+     - 2,586
+     - 2,579
+   * - Synthesized cells and macros over the core
+     - 47.0%
+     - 53.9%
+   * - Synthesized cells over the rows
+     - 47.9%
+     - 56.2%
+   * - Global placement: cells, inflation included, over its free area
+     - 55.4%
+     - 65.1%
+   * - Placed cells over the rows
+     - 55.3%
+     - 64.9%
+
+Release 1.2 placed at a density of 0.60 with 1.08 times its minimum feasible density.
+The same headroom over 0.651 gives the derivative's 0.70. Release 1.2's final cells and
+taps would fill about 70% of the derivative's rows, against 60% of its own.
+
+Placement trial
+~~~~~~~~~~~~~~~
+
+Before the floorplan was fixed, the ECO 1 netlist (the derivative's synthesis gives
+the same netlist byte for byte) was placed and globally routed in the derivative's core
+in two floorplans, both with release 1.2's columns and the grade's grid:
+
+- d_t1: a payload pair in the middle of each quarter of the core's height, as in
+  release 1.2, 7.1 um between pairs.
+- d_t2: two pairs about each bump row, 4 um apart across the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Release 1.2
+     - d_t1
+     - d_t2
+   * - Placed setup slack at SS, flow report (ps)
+     - +43.2
+     - +25.8
+     - +56.2
+   * - Global route: edges over the adjusted capacity, all with free tracks
+     - 2
+     - 6
+     - 7
+   * - Global route: setup slack at SS, flow estimate (ps)
+     - +95.6
+     - +122.9
+     - +95.5
+   * - Global route use, M2 / M3 / M4 / M5 / M6 / M7 (%)
+     - 25.6 / 35.5 / 44.5 / 29.0 / 44.7 / 24.4
+     - 28.6 / 39.2 / 48.9 / 33.4 / 49.5 / 28.3
+     - 28.4 / 39.2 / 48.4 / 33.3 / 48.8 / 28.2
+   * - Tightest area, share of what detailed routing can fill
+     - 106%
+     - 107%
+     - 105%
+
+Neither floorplan overflows: every edge over its adjusted capacity has free tracks,
+and the tightest areas lie along the south edge west of the bus channel, as in release
+1.2. The horizontal layers carry 4 to 5 points more of their tracks, as expected from
+12% fewer tracks for the same west-east demand. d_t1 keeps 27 ps more at global route
+and is kept. The trial's layout went on to GDS unchanged.
+
+``flow/guide_use.py`` splits the global route's use of the tracks by region from the
+route guides (the share of all tracks, blocked ones included, so lower than the
+router's own usage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, release 1.2 / derivative (%)
+     - M2
+     - M4
+     - M5
+     - M6
+     - M7
+   * - Checkpoint column
+     - 3.6 / 4.4
+     - 10.8 / 11.8
+     - 6.9 / 7.9
+     - 26.9 / 28.3
+     - 3.0 / 6.3
+   * - Bus channel
+     - 18.5 / 20.8
+     - 40.0 / 46.5
+     - 39.9 / 44.3
+     - 25.3 / 29.9
+     - 27.4 / 31.0
+   * - Wakeup array
+     - 21.8 / 25.4
+     - 45.3 / 52.8
+     - 25.8 / 28.8
+     - 31.2 / 36.9
+     - 15.0 / 15.7
+   * - Payload columns
+     - 11.4 / 13.6
+     - 21.6 / 22.7
+     - 10.6 / 10.0
+     - 33.2 / 30.3
+     - 10.4 / 5.9
+
+Rename's outputs cross the bus channel on M4 and M6, which take 46.5% and 29.9% of
+the channel's tracks. The tag broadcast runs north to south in the wakeup array on M3
+and M5, whose wires shorten with the die, and its horizontal layers rise by 6 to 8
+points. Over the SRAM columns M6 stays near 30%, the straps' share.
+
+Bumps
+~~~~~
+
+The bumps keep the 50 um pitch, the 16 um pads, the alternation of VDD and VSS and
+the x offset of 8.5 um, so the four columns stand where release 1.2 has them. Two bump
+rows fit the shorter die. With release 1.2's y offset (30.5 um) the south row would
+serve 55.5 um of the die's height and the north row 42.2 um, so the south row would
+carry 13% more than half of the current. The floorplan script's fit to the payload
+pairs gives 24.0 um, but there each VSS pad covers only two of its rail's M8 straps
+(22 feed points against VDD's 33), since the pads moved by 6.5 um and the straps repeat
+every 6.25 um. The derivative takes 24.25 um: rows at 24.25 and 74.25 um serve 49.25
+and 48.5 um of the height, and release 1.2's phase between pads and straps is kept, so
+each pad covers three straps of its rail and each rail has 33 feed points
+(signoff/isq_dense.bumps.toml, from ``flow/bumps.tcl``). Each rail keeps four bumps
+and about 114 mA, 28 mA a bump.
+
+Drop
+~~~~
+
+The estimate before the first layout started from the grade's measured drop, 13.5 mV
+on VDD at the inner payload SRAM of queue 0 and 14.3 mV on VSS in the short logic rows
+between the northern payload pairs, at 86.0 mW. At release 1.2's 79.6 mW these scale
+to 12.5 and 13.2 mV. Three terms change in the derivative:
+
+- Top straps. The sheet model of the M8 and M9 straps (``flow/bump_offset.py``,
+  macros at 5.0 and 3.0 mW, logic 27.6 mW) gives 11.46 mV at the payload SRAMs with the
+  derivative's offset against 11.09 mV for the grade's floorplan, 3% more. With release
+  1.2's offset it gives 12.82 mV (16% more), which the balanced rows avoid.
+- Below M8. The logic's current density over the rows rises by 17% (the same logic
+  power on 13,060 instead of 15,262 um2), and with it the drop from the rails to M8,
+  which the sheet model does not hold. We took it as a fifth of the total at a payload
+  SRAM and two fifths in the logic rows.
+- The SRAM pairs. In bands of 23.9 um the pair centres stand 10.5 to 13.4 um from the
+  nearest bump row, against 9.3 to 11.5 um in the grade and 17.5 um for the south pair
+  with release 1.2's offset. The pairs about the rows of trial d_t2, 10.4 um from them,
+  gave nothing more in the sheet model (11.59 mV).
+
+That gave 12.5 x (0.8 x 1.03 + 0.2 x 1.17) = 13.2 mV on VDD at the payload SRAMs and
+13.2 x (0.6 x 1.03 + 0.4 x 1.17) = 14.3 mV on VSS in the logic rows, about 1 mV under
+the limit. The start is the grade's grid, with no strap added on M5 or M7, so the loop
+pays nothing for the drop.
+
+Sign-off measured the first layout (run dense_1, bump rows at 24.0 um) at 12.8 mV on
+VDD, in the logic east of the south payload pair, and 13.9 mV on VSS at the inner
+payload SRAM of queue 3, which two straps a VSS pad fed. With the rows at 24.25 um and
+three straps under every pad (run dense_ir2, same layout) VSS fell to 13.0 mV, and VDD
+stayed at 12.8 mV. The short rows between the northern payload pairs, the grade's VSS
+worst point, are no longer the worst: the pairs there stand 7.1 um apart, where the
+grade's pull of the outer pairs left 4.0 um.
+
+Floorplan
+~~~~~~~~~
+
+The columns and data flow are release 1.2's, as the grade has them:
+
+- Checkpoint SRAMs west at x = 19.656 um, facing east, centred on the core's height
+  (y = 24.86 to 72.88 um).
+- The crossing-bus channel at a third of the width, x = 56.16 to 75.92 um, with its
+  fence of 19.8 x 7.0 um at mid-height.
+- The wakeup array in the middle, placed by the placer.
+- The payload pairs east, the grade's 8 um west of release 1.2's columns (inner
+  x = 119.016 um R0, outer x = 133.164 um MY, 8.07 um apart), one pair a quarter of
+  the core's height, queue 0 north.
+
+Four pairs of 16.8 um macros take 67.2 um of the 95.58 um column. With 4 um between
+pairs 79.2 um would be taken and 16.4 um would remain. The grade's 6.5 um pull of the
+outer pairs would leave 0.6 um between pairs, so the pairs stay in their bands: 7.1 um
+between pairs and 3.5 um to the core's edge. West and east pins keep release 1.2's
+order on the shorter edges (``flow/dense_pins.py`` scales their positions to the new
+height on the M4 tracks), and north and south pins keep release 1.2's x positions.
+
+Timing
+~~~~~~
+
+Release 1.2's worst endpoint groups at SS are the dispatch buffer's count (+115.3 ps
+at 1.111 ns), rename's free-list count (+116.2 ps), the slot write gates (+124.4 ps),
+the entry ready bits (+131.9 ps), ECO 1's AXI4-Lite read data (+138.9 ps), the
+``uop_ready`` flops (+114.1 ps), the wakeup loop (+153.1 ps) and rename's map write
+(+197.8 ps). The west-east spans keep their length. The north-south spans shrink by
+12%: the tag broadcast across the queues, the bus channel's flops and the checkpoint
+column's reads and writes, which feed the dispatch buffer's compare and rename. No path
+gets longer, so the risks are congestion detours and hold cells that find no room at
+the port registers, where the rows are as full as elsewhere.
+
+The first layout (run dense_1) met timing with the flow's own repair to release 1.2's
+80 ps margin: +150.5 ps of setup at SS in ``func``, with rename's map write from the
+free list's head now the worst path. Hold is +0.6 ps at FF, on a scan path between two
+issue registers, and +8.3 ps at SS, at a port register (``uop_data`` into the input
+skid register). Repair placed
+2,486 hold cells: 1,647 after the tree, 751 at global route and 88 in the hold ECO.
+
+Build
+~~~~~
+
+The flow variant ``dense`` runs release 1.2's stages and settings with
+``flow/config_dense.mk`` on top: the floorplan script keeps the derivative's core
+(``--core``) and bump offset (``--bump-offset``) and moves the payload columns 8 um
+west, ``flow/pdn_1g.tcl`` draws the grade's grid, ``flow/pins_1g.tcl`` fixes the pins
+that ``flow/dense_pins.py`` set on the shorter die, and placement runs at a density
+of 0.70. Synthesis, scan, clock gating, the clock tree, repair, routing, fill and the
+hold ECO are release 1.2's stages (``dense/dense.mk``).
+
+
 Targets
 -------
 
@@ -1225,3 +1471,6 @@ Targets
    * - Placed instances
      - about 50,000
      - floorplan check
+   * - Die of the dense derivative
+     - at most 16,310 um2 (166.86 x 97.74 um)
+     - sign-off goals of ``isq_dense``
