@@ -22,7 +22,7 @@ DENSE_FLOW_SDC := $(DENSE_SRC)/constraints/$(TOP)_flow.sdc
 # Release 1.2's core width (3030 sites) and 354 rows: a die of 166.86 x 97.74 um. The
 # bump rows stand at y = 24.25 and 74.25 um, so that each serves half the die's height
 # and every pad of either rail covers three of its rail's M8 straps, as in release 1.2.
-# The fitted 24.0 um left two under each VSS pad (the plan, The dense derivative).
+# The fitted 24.0 um left two under each VSS pad.
 DENSE_CORE := 163.62 95.58
 DENSE_DIE_UNITS := 97740
 DENSE_FLOORPLAN_ARGS ?= --core $(DENSE_CORE) --payload-west 8 --bump-offset 8.5 24.25

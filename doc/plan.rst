@@ -1245,7 +1245,11 @@ layout (release 1.2's placement is release 1.0's, which ECO 1 kept).
 
 Release 1.2 placed at a density of 0.60 with 1.08 times its minimum feasible density.
 The same headroom over 0.651 gives the derivative's 0.70. Release 1.2's final cells and
-taps would fill about 70% of the derivative's rows, against 60% of its own.
+taps would fill about 70% of the derivative's rows, against 60% of its own; the
+derivative's own final cells and taps fill 68.2% (8,903 um2, ``scripts/cell_counts.py``
+on the final layout). The floorplan check takes the derivative's core and the
+floorplan script's 53.9% as its inputs, and bounds the placed cells at 72% of the rows,
+the fill at which the plan's review rejected a 346-row outline.
 
 Placement trial
 ~~~~~~~~~~~~~~~
@@ -1288,7 +1292,7 @@ in two floorplans, both with release 1.2's columns and the grade's grid:
 
 Neither floorplan overflows: every edge over its adjusted capacity has free tracks,
 and the tightest areas lie along the south edge west of the bus channel, as in release
-1.2. The horizontal layers carry 4 to 5 points more of their tracks, as expected from
+1.2. The horizontal layers carry 3 to 5 points more of their tracks, as expected from
 12% fewer tracks for the same west-east demand. d_t1 keeps 27 ps more at global route
 and is kept. The trial's layout went on to GDS unchanged.
 
@@ -1332,7 +1336,7 @@ router's own usage):
 
 Rename's outputs cross the bus channel on M4 and M6, which take 46.5% and 29.9% of
 the channel's tracks. The tag broadcast runs north to south in the wakeup array on M3
-and M5, whose wires shorten with the die, and its horizontal layers rise by 6 to 8
+and M5, whose wires shorten with the die, and its horizontal layers rise by 4 to 8
 points. Over the SRAM columns M6 stays near 30%, the straps' share.
 
 Bumps
@@ -1340,16 +1344,19 @@ Bumps
 
 The bumps keep the 50 um pitch, the 16 um pads, the alternation of VDD and VSS and
 the x offset of 8.5 um, so the four columns stand where release 1.2 has them. Two bump
-rows fit the shorter die. With release 1.2's y offset (30.5 um) the south row would
-serve 55.5 um of the die's height and the north row 42.2 um, so the south row would
-carry 13% more than half of the current. The floorplan script's fit to the payload
+rows fit the shorter die, and each row's bumps take the current of the part of the
+die nearer to them. We split the virus current of 113.6 mA a rail by row with the
+current map of ``flow/bump_offset.py`` (macros at 4.99 and 3.0 mW, logic 27.6 mW).
+With release 1.2's y offset (30.5 um) the south row would serve 55.5 um of the die's
+height and the north row 42.2 um: 65.5 and 48.1 mA a rail, the south row 15% above
+half. The floorplan script's fit to the payload
 pairs gives 24.0 um, but there each VSS pad covers only two of its rail's M8 straps
 (22 feed points against VDD's 33), since the pads moved by 6.5 um and the straps repeat
 every 6.25 um. The derivative takes 24.25 um: rows at 24.25 and 74.25 um serve 49.25
 and 48.5 um of the height, and release 1.2's phase between pads and straps is kept, so
 each pad covers three straps of its rail and each rail has 33 feed points
-(signoff/isq_dense.bumps.toml, from ``flow/bumps.tcl``). Each rail keeps four bumps
-and about 114 mA, 28 mA a bump.
+(signoff/isq_dense.bumps.toml, from ``flow/bumps.tcl``). The rows then carry 57.2 and
+56.4 mA a rail, about 28 mA a bump.
 
 Drop
 ~~~~
@@ -1359,18 +1366,20 @@ on VDD at the inner payload SRAM of queue 0 and 14.3 mV on VSS in the short logi
 between the northern payload pairs, at 86.0 mW. At release 1.2's 79.6 mW these scale
 to 12.5 and 13.2 mV. Three terms change in the derivative:
 
-- Top straps. The sheet model of the M8 and M9 straps (``flow/bump_offset.py``,
-  macros at 5.0 and 3.0 mW, logic 27.6 mW) gives 11.46 mV at the payload SRAMs with the
-  derivative's offset against 11.09 mV for the grade's floorplan, 3% more. With release
-  1.2's offset it gives 12.82 mV (16% more), which the balanced rows avoid.
+- Top straps. The sheet model of the M8 and M9 straps (``flow/bump_offset.py`` with
+  the loads above) gives 11.46 mV at the payload SRAMs with the bump rows at 24.0 or
+  24.25 um, against 11.09 mV for the grade's floorplan, 3% more. With release 1.2's
+  offset it gives 12.82 mV (16% more), which the balanced rows avoid.
 - Below M8. The logic's current density over the rows rises by 17% (the same logic
   power on 13,060 instead of 15,262 um2), and with it the drop from the rails to M8,
-  which the sheet model does not hold. We took it as a fifth of the total at a payload
-  SRAM and two fifths in the logic rows.
+  which the sheet model does not hold. Its share of the total is an assumption, not a
+  measurement: a fifth at a payload SRAM, where the SRAM's own stack carries most of
+  the current, and two fifths in the logic rows, within the 3 mV that the power grid's
+  budget gives the layers from M7 down.
 - The SRAM pairs. In bands of 23.9 um the pair centres stand 10.5 to 13.4 um from the
   nearest bump row, against 9.3 to 11.5 um in the grade and 17.5 um for the south pair
   with release 1.2's offset. The pairs about the rows of trial d_t2, 10.4 um from them,
-  gave nothing more in the sheet model (11.59 mV).
+  gave nothing more in the sheet model (11.57 mV).
 
 That gave 12.5 x (0.8 x 1.03 + 0.2 x 1.17) = 13.2 mV on VDD at the payload SRAMs and
 13.2 x (0.6 x 1.03 + 0.4 x 1.17) = 14.3 mV on VSS in the logic rows, about 1 mV under
@@ -1423,8 +1432,12 @@ The first layout (run dense_1) met timing with the flow's own repair to release 
 80 ps margin: +150.5 ps of setup at SS in ``func``, with rename's map write from the
 free list's head now the worst path. Hold is +0.6 ps at FF, on a scan path between two
 issue registers, and +8.3 ps at SS, at a port register (``uop_data`` into the input
-skid register). Repair placed
-2,486 hold cells: 1,647 after the tree, 751 at global route and 88 in the hold ECO.
+skid register). Repair placed 2,486 hold cells: 1,647 after the tree, 751 at global
+route and 88 in the hold ECO. The risk named above showed: after the tree and again
+at global route, hold repair found no room in the rows for more cells beside the
+AXI4-Lite slave's address registers and the input registers, and left ends up to
+14.7 ps short. The hold ECO on the routed layout, which may move cells aside, closed
+them. Neither release 1.2 nor the grade met that limit.
 
 Build
 ~~~~~

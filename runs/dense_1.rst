@@ -48,12 +48,23 @@ The router's final congestion report of d_t1::
     M4              397376        194344           48.91%             0 /  0 /  0
     M6              252244        124805           49.48%             1 /  0 / 11
     Total          2131475        816700           38.32%             2 /  0 / 12
-    [INFO GRT-9011] Tightest area (28.5, 8.0) (30.8, 10.3) um: 107% of what detailed routing can fill; 0.4% of the die is above 100%.
+
+The tightest area, at (28.5, 8.0) um east of the checkpoint column near the south
+edge, holds 107% of what detailed routing can fill, and 0.4% of the die is above 100%.
 
 After the incremental routes of repair, 6 gcell edges exceed the adjusted capacity
 by one track each, all with free tracks. d_t1 was kept for its 27 ps more at global
-route. The sheet model of the top straps did not favour d_t2 either (11.59 against
-11.48 mV at the payload SRAMs). The use of each layer by region
+route. The sheet model of the top straps did not favour d_t2 either::
+
+    python3 flow/bump_offset.py --floorplan FOLDER --payload-mw 4.99 --checkpoint-mw 3.0 --logic-mw 27.6 --offset X Y
+    d_t1, 8.5 24.0:    # 11.46 11.46 11.46 at 8.5 24.0
+    d_t1, 8.5 24.25:   # 11.46 11.46 11.46 at 8.5 24.2
+    d_t1, 8.5 30.5:    # 12.82 12.82 11.80 at 8.5 30.5
+    d_t2, 8.5 24.0:    # 11.57 11.57 11.57 at 8.5 24.0
+    grade, 8.5 30.5:   # 11.09 10.81 11.09 at 8.5 30.5
+
+(worse rail, VDD, VSS in mV at the payload SRAMs, then the offset, which the script
+prints to one decimal). The use of each layer by region
 (``flow/guide_use.py``) is in the plan (Dense derivative, Placement trial).
 
 First layout
@@ -82,6 +93,24 @@ scan shift through all 16 chains, BIST, the four-state reset check, cell counts
 (59,863 instances, SLVT 4.3%, LVT 6.3%, RVT 89.4%), the virus figures at 1.111 ns,
 the floorplan check, the router's own check (0 violations) and the two review runs
 that the release passes.
+
+Hold repair after the tree found no room in the rows for more hold cells, twice: its
+first pass inserted 1,338 cells and left 341 ends short, worst -14.7 ps at the
+AXI4-Lite slave's address registers, and its second inserted 166 and left the input
+skid registers and bus flops up to 3.7 ps short. Repair at global route inserted 548
+cells, left scan inputs of the input registers up to 14.1 ps short, and found no room
+again. After detailed routing 24 register pins were below zero (worst
+-11.2 ps), and the hold ECO padded them with 88 cells to +2.1 ps in the flow's
+extraction. Release 1.2 and the grade never met this limit. The derivative's hold at
+FF, +0.6 ps, is the thinnest of the three products.
+
+Weaknesses found here and left as they are: the source copy's stamp includes
+dense/dense.mk, so an edit of that file copies the sources again and a run that reads
+them at that moment fails, as dense_1's mutant check did; ``make dense-ir-margin``
+reads whatever sign-off report is in build/signoff/isq_dense, which ``make signoff``
+writes just before it; and ``flow/floorplan.py`` checks a given bump offset only for
+whole pads and a VSS bump, not for the strap phase, which ``make dense-feed-points``
+holds by comparing the feed points with the committed ones.
 
 The drop passed, with VSS the worse rail::
 
