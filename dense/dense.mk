@@ -118,6 +118,7 @@ dense-own-checks: dense
 # rows at most 72%, which the placement trial allows at a density of 0.70.
 DENSE_UTILIZATION := 53.9
 dense-floorplan-check: dense
+	$(DENSE_MAKE) place
 	python3 scripts/check_floorplan.py $(DENSE_PLACED_DEF) --config flow/config_dense.mk --netlist $(DENSE_NETLIST) \
 	    --chains $(DENSE_FLOW_DIR)/scan_chains.json --make-var WORK_HOME=$(abspath $(DENSE_FLOW_DIR))/orfs \
 	    --make-var FLOW_VARIANT=dense --core $(DENSE_CORE) --utilization $(DENSE_UTILIZATION) --rows-max 72
