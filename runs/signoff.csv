@@ -37,6 +37,25 @@ isq_1g,setup_slack_ns,0.113431
 isq_1g,synth_cells,51793
 isq_1g,timed_endpoints,42021
 isq_1g,wire_length_um,502511
+isq_dense,bench_dependent_issue_gap,1
+isq_dense,bench_issue_rate,4
+isq_dense,bench_mean_in_flight_per_queue,12.25
+isq_dense,bench_steady_from_ns,236.9
+isq_dense,bench_steady_to_ns,3626.2
+isq_dense,bench_uop_to_issue_cycles,6
+isq_dense,cell_area_um2,8832.8
+isq_dense,core_area_um2,15638.8
+isq_dense,die_area_um2,16308.9
+isq_dense,excepted_endpoints,5660
+isq_dense,exceptions,8
+isq_dense,hold_slack_ns,0.000618
+isq_dense,max_delays_ns,11.111
+isq_dense,period_ns,1.111
+isq_dense,power_mw,79.0826
+isq_dense,setup_slack_ns,0.15054
+isq_dense,synth_cells,50919
+isq_dense,timed_endpoints,42020
+isq_dense,wire_length_um,474053
 isq_eco1,bench_dependent_issue_gap,1
 isq_eco1,bench_issue_rate,4
 isq_eco1,bench_mean_in_flight_per_queue,12.25
