@@ -646,3 +646,102 @@ One reading of the grade's plan and limits against the budgets.
      - None: 500 and 610 ps of the 900 MHz period give exactly 450 and 549 ps of
        1.000 ns, as the grade's limits and SDC take them.
      - The grade's sdc check passes with 450 and 549 ps.
+
+Review of release 1.3
+---------------------
+
+The release 1.3 records (the 1.0 GHz grade), its constraints, flow settings and
+sign-off configuration, the routed picture and the drop maps were read after
+release_4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 30 30
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix and run
+     - Result
+   * - Y1
+     - The pending row of T1 gives the ``s_axi_aclk`` pin's window as 0 to 0.389 ns
+       after the ``clk`` edge for both products, where the grade's constraints bound
+       the pin at 0.350 ns.
+     - low
+     - The row gives each product's window: 0.389 ns at 900 MHz (releases 1.0 to 1.2
+       and the dense derivative) and 0.350 ns at 1.0 GHz, as the functional SDC of
+       each sets ``-max`` on the pin.
+     - Closed. ``signoff lock`` passes with the row, and the sdc checks of
+       ``isq_eco2``, ``isq_1g`` and ``isq_dense`` pass on those SDCs (signoff_8).
+   * - Y2
+     - Both products hold about 110 ps of setup slack, bought with LVT and SLVT cells.
+     - low
+     - None. By the kit's TT Liberty the logic leaks about 0.07 mW of the grade's
+       86.0 mW, and the virus's switching power sits in wires and flops, so power
+       recovery would buy about 1%. The slack stays as room for ECOs.
+     - No change. The slack stays as room for ECOs. The leakage figures are the
+       finding's and were not measured here.
+   * - Y3
+     - The grade's VSS margin (14.3 mV against 15.2) sits in the short logic rows
+       between the northern payload pairs, which the grade's stacks do not serve.
+     - medium
+     - The dense derivative estimates the drop below M8 in the logic rows, scaled by
+       its density, and places its pairs with 7.1 um between them (the plan, Dense
+       derivative, Drop and Floorplan).
+     - Closed for the derivative: its worst VSS point is the inner payload SRAM of
+       queue 3 at 13.0 mV, and the rows between the northern pairs are not among its
+       worst points (ir check of ``isq_dense``, signoff_8; runs/ir_dense_VSS.png).
+
+Plan review of the dense derivative
+-----------------------------------
+
+One reading of the derivative's plan against the budgets, before its first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 30 30
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix and run
+     - Result
+   * - D1
+     - At 346 rows the cells do not fit the rows at the flow's placement density: global
+       placement would see 64% of the rows against a density of 0.60, and release
+       1.2's final cells and taps would fill 72%.
+     - high
+     - Utilization is stated over the rows, the outline has 354 rows, and a
+       placement and global-route trial of the ECO 1 netlist in the derivative's core
+       set the density before the floorplan was fixed. The floorplan check takes the
+       derivative's outline and utilization as inputs and judges placed cells over
+       the rows (``make dense-floorplan-check``; its failing cases are in
+       tests/test_floorplan_check.py).
+     - Closed. Trial d_t1 placed at a density of 0.70 (65.1% minimum feasible) with
+       no global-route edge short of tracks, and the floorplan check passes with
+       53.9% over the core at floorplan and 64.9% of the rows placed (runs/dense_1.rst,
+       signoff_8).
+   * - D2
+     - Scaling the grade's drop by the 900 MHz load leaves out the current that each
+       bump row serves, the pairs' distance to their row and the drop below M8, which
+       rises with density. VSS could reach 15.2 to 15.6 mV.
+     - medium
+     - The plan's estimate splits the current by bump row (57.2 and 56.4 mA a rail),
+       adds a lower-grid term scaled by density and weighs the pairs' distance to the
+       rows. The bump rows stand at 24.25 and 74.25 um, each serving half the die,
+       with three straps of its rail under every pad. The pairs stay one to a quarter
+       of the height, 10.5 to 13.4 um from their rows: trial d_t2, with two pairs
+       about each row, kept 27 ps less at global route and gained nothing in the
+       sheet model. No strap is added on M5 or M7.
+     - Closed. Estimate 13.2 mV on VDD and 14.3 mV on VSS; sign-off 12.8 and 13.0 mV,
+       16.0 and 16.25 mV at 1.25 times (ir check of ``isq_dense`` and ``make
+       dense-ir-margin``, signoff_8).
+   * - D3
+     - The payload column's spare left out the 4 um gaps between pairs: at 346 rows the
+       grade's 6.5 um pull of the outer pairs would leave 0.06 um between pairs.
+     - medium
+     - The spare is stated with the gaps (16.4 um at 354 rows), and the pairs stay in
+       their bands without the pull, 7.1 um apart.
+     - Closed. The floorplan check finds no cell within 2 um of a macro, and the
+       router's own check finds no violation over the die (``make dense-router-drc``,
+       signoff_8).

@@ -593,6 +593,38 @@ draws 86.0 mW at TT, and its drop is 13.5 mV on VDD and 14.3 mV on VSS with the 
 bumps (signoff_7). Its hand-off views are made the same way as release 1.2's, by
 ``make 1g-views``.
 
+Dense derivative
+----------------
+
+The dense derivative (release 1.4) is release 1.2's block at 900 MHz for a shorter
+slot. Its function, registers, resets, scan, BIST, port timing and clocking are
+release 1.2's, and so are its hand-off views' names (``make dense-views``).
+
+- The die is 166.86 x 97.74 um, release 1.2's width and 13.5 um less height.
+- The ports and their order along each edge are release 1.2's. North and south pins
+  keep release 1.2's x positions and layers, the north ones on the new top edge. West
+  and east pins stay on M4 in release 1.2's order, spread over the shorter edges on
+  the M4 tracks; the hand-off LEF gives each place.
+- The bump grid is the chip's 50 um grid as above, but the first bump centre lies at
+  (8.5, 24.25) um from the block's lower-left corner, and that bump is VDD. Eight
+  bumps land on the block, four of each rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um)
+   * - VDD
+     - (8.5, 24.25), (58.5, 74.25), (108.5, 24.25), (158.5, 74.25)
+   * - VSS
+     - (8.5, 74.25), (58.5, 24.25), (108.5, 74.25), (158.5, 24.25)
+
+The two bump rows split the die's height in half, and each pad covers three M8 straps
+of its rail, so each rail has 33 feed points (signoff/isq_dense.bumps.toml). The grid
+is the grade's. The virus draws 79.1 mW at TT, and the drop is 12.8 mV on VDD and
+13.0 mV on VSS at this offset (signoff_8). Placing the block at release 1.2's offset
+voids these figures.
+
 Known limitations
 -----------------
 
@@ -614,6 +646,7 @@ Known limitations
   on that edge makes it. A pin assigned in the same step as ``clk`` races with the
   clock gate's latch, and the AXI4-Lite registers then miss edges (*Design review*,
   T1).
-- The drop figures hold only at the bump offset given under Bumps.
+- The drop figures hold only at the bump offset given under Bumps, or for the dense
+  derivative at its own offset.
 - The sign-off of release 1.2's layout (runs signoff_6 and release_3) rests on these
   views and on the bump offset above.

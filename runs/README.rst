@@ -269,6 +269,56 @@ figure. The record of each run, with its cause and fix, is the file of its name.
      - 0
      - pass; drop 13.5 / 14.3 mV
      - 9,026
+   * - d_t1 (dense derivative, pairs in bands, density 0.70)
+     - global route
+     - +122.9 (flow estimate; placed +25.8)
+     - 0
+     - +0.2 (flow estimate)
+     - 6 edges over the adjusted capacity, all with free tracks
+     - -
+     - 8,363 (global placement)
+   * - d_t2 (dense derivative, two pairs about each bump row)
+     - global route
+     - +95.5 (flow estimate; placed +56.2)
+     - 0
+     - +3.7 (flow estimate)
+     - 7 edges over the adjusted capacity, all with free tracks
+     - -
+     - 8,357 (global placement)
+   * - dense_1 (d_t1 to GDS, bump rows at 24.0 um)
+     - whole sign-off in the working tree; mutants and record fail (sources copied again during the run, no recorded row)
+     - +150.5
+     - 0
+     - +0.6 at FF (func and shift)
+     - 0
+     - pass; router 0; drop 12.8 / 13.9 mV
+     - 8,833
+   * - dense_ir2 (dense_1's layout, bump rows at 24.25 um)
+     - power and ir
+     - -
+     - -
+     - -
+     - -
+     - drop 12.8 / 13.0 mV
+     - -
+   * - signoff_8 (whole sign-off, releases 1.0 to 1.4, commit 179b8f1)
+     - whole sign-off: isq, isq_eco1, isq_eco2, isq_1g and isq_dense PASS; router 0 on ECO 2, the
+       grade and the derivative; the derivative's floorplan check failed on a missing input (fixed
+       in d8c0c90, then pass); review runs T1 and U1 miss
+     - +150.5 (derivative)
+     - 0
+     - +0.6 at FF (derivative, both modes)
+     - 0
+     - pass; router 0; drop 12.8 / 13.0 mV (derivative)
+     - 8,833
+   * - release_5 (release bars of the derivative, release 1.4)
+     - whole sign-off, SIGNOFF PASS
+     - +150.5
+     - 0
+     - +0.6 at FF (func and shift)
+     - 0
+     - pass; drop 12.8 / 13.0 mV
+     - 8,833
 
 The drop of ir_1 fell from 33.5 to 21.2 mV with the second grid. With the changed
 limits, ir_2 measured the second grid at 17.3 mV and the third grid (g4) at 13.2 mV;

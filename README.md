@@ -8,20 +8,74 @@ flat in ASAP7, with 12 SRAM macros (eight 1R1W payload macros and four single-po
 checkpoint macros), an AXI4-Lite register slave with memory BIST, and a 256-bit
 crossing bus that passes through it on its own flops.
 
-There are two products of the same function for the same slot: the same outline,
-pins, pin order and bumps.
+There are three products of the same function. Releases 1.2 and 1.3 share one slot
+(outline, pins, pin order and bumps); release 1.4, the dense derivative, keeps release
+1.2's clocks, ports and pin order in a die 12% smaller.
 
-| Product | Core clock | Commit of its figures | Sign-off command | Signed off against every target |
-| --- | --- | --- | --- | --- |
-| Release 1.2 (`isq_eco2`) | 900 MHz (1.111 ns) | a4030a0 | SIGNOFF PASS (signoff_6, release_3) | no: review runs T1 and U1 miss |
-| Release 1.3, the 1.0 GHz grade (`isq_1g`) | 1.0 GHz (1.000 ns) | aaf1b76 (layout and sign-off of 02fb901) | SIGNOFF PASS (signoff_7, release_4) | no: review runs T1 and U1 miss |
+| Product | Core clock | Die (um) | Commit of its figures | Sign-off command | Signed off against every target |
+| --- | --- | --- | --- | --- | --- |
+| Release 1.2 (`isq_eco2`) | 900 MHz (1.111 ns) | 166.86 x 111.24 | a4030a0 | SIGNOFF PASS (signoff_6, release_3) | no: review runs T1 and U1 miss |
+| Release 1.3, the 1.0 GHz grade (`isq_1g`) | 1.0 GHz (1.000 ns) | 166.86 x 111.24 | aaf1b76 (layout and sign-off of 02fb901) | SIGNOFF PASS (signoff_7, release_4) | no: review runs T1 and U1 miss |
+| Release 1.4, the dense derivative (`isq_dense`) | 900 MHz (1.111 ns) | 166.86 x 97.74 | e39ccc1 (layout and sign-off of 179b8f1) | SIGNOFF PASS (signoff_8, release_5) | no: review runs T1 and U1 miss |
 
-![Routed layout of the 1.0 GHz grade](runs/routed_1g.png)
+![Routed layout of the dense derivative](runs/routed_dense.png)
 
-The routed 1.0 GHz grade: checkpoint SRAMs in the west column, the crossing-bus
+The routed dense derivative: checkpoint SRAMs in the west column, the crossing-bus
 channel left of centre, the wakeup array in the middle and the payload SRAMs in two
-columns near the east edge, 8 um west of release 1.2's. Release 1.2's layout is in
-runs/routed_eco1.png.
+columns near the east edge, one pair in each quarter of the height. The grade's layout
+is in runs/routed_1g.png and release 1.2's in runs/routed_eco1.png.
+
+## Release 1.4: the dense derivative
+
+Release 1.4 is release 1.2's function at 900 MHz laid out again from its RTL for a
+denser core's slot: 166.86 x 97.74 um (16,308.9 um2) against 166.86 x 111.24 um, the
+same width and 50 rows fewer. The sources are the frozen tree with the ECO 1 patch and
+the constraints are release 1.2's, unchanged, so its benches, budgets and limits are
+release 1.2's, with the die area as its own goal. The ports and their order along each
+edge are release 1.2's; the layout keeps release 1.2's columns and the grade's grid
+and payload columns, and its bump rows stand at y = 24.25 and 74.25 um, derived for the
+shorter die (doc/plan.rst, Dense derivative; doc/integration.rst). Nothing of releases
+1.0 to 1.3 changed, and `make` rebuilds them. Release 1.4 is commit e39ccc1. Its
+figures come from `make signoff` at commit 179b8f1; the commits since change no input
+of a layout stage (the derivative's floorplan check target, records and documents),
+and make reran no stage when the clone moved to e39ccc1.
+
+**The sign-off command passes the derivative, but it is not signed off against every
+target (Status).** `make signoff` from a clean checkout of commit 179b8f1 (run
+signoff_8, runs/signoff_8.rst) gave SIGNOFF PASS for all five configurations, and the
+release run of `isq_dense` at commit e39ccc1 in its own output folder (release_5,
+runs/release_5.rst) gave SIGNOFF PASS, record included. The router's own check finds
+no violation over the whole die, and our own checks pass on the derivative's netlist
+and layout. In signoff_8 the derivative's floorplan check failed on a placed DEF that
+its target had not asked the flow for; commit d8c0c90 fixed the target, and the check
+passed in the same clone. The review runs T1 and U1 still miss on its RTL, which is
+release 1.2's. Power and drop
+rest on typical-only SRAM views and are estimates.
+
+| Target | Limit | Result | Run |
+| --- | --- | --- | --- |
+| Die | at most 16,310 um2 (354 rows, core 163.62 um wide) | 166.86 x 97.74 um, 16,309 um2; core 163.62 x 95.58 um | signoff_8 (goals) |
+| Core clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup +150.5 ps (func, SS), TNS 0; shift +3,505 ps | signoff_8 |
+| Hold | SS and FF, 8 ps uncertainty, both modes | func +8.3 ps (SS), +0.6 ps (FF); shift +7.5 ps (SS), +0.6 ps (FF) | signoff_8 |
+| Port budgets | release 1.2's | sdc, constrained and slack pass | signoff_8 |
+| Static IR drop at the virus power | 15.2 mV a rail (19 mV at 1.25 times) | 12.8 mV VDD, 13.0 mV VSS; 16.0 and 16.25 mV at 1.25 times | signoff_8; scripts/ir_margin.py |
+| Power on the virus | estimate | 79.1 mW at TT | signoff_8 |
+| Utilization | over the core and over the rows | 53.9% of the core at floorplan, 64.9% of the rows placed; 63.9% of the core and 68.2% of the rows final | make dense-floorplan-check after signoff_8, scripts/cell_counts.py in signoff_8 |
+| SLVT share | under 32% of cells | 4.3% (LVT 6.3%, RVT 89.4%) | scripts/cell_counts.py in signoff_8 |
+| Instances | about 56,000 placed at `ENTRIES` = 8 | 56,869 placed; 59,863 in the final layout, taps, fill and decap aside | make dense-flow FLOW_TARGET=stage-counts, scripts/cell_counts.py |
+| Ports and pin order | release 1.2's | equal (frozen: ports, pin order) | signoff_8 |
+| Feed points | from its own bumps | 33 a rail | make dense-feed-points in signoff_8 |
+| Global route | no overflow before detailed routing | 6 edges over the adjusted capacity, all with free tracks | run d_t1 (runs/dense_1.rst) |
+| Issue rate, latency, dependent gap | 3.95 a cycle, 7 cycles, 1 cycle | 4.00, 6, 1 | signoff_8 (bench) |
+| Router's DRC over the whole die | no violation | 0 | make dense-router-drc in signoff_8 |
+| DRC, LVS, routing | no violation beyond a stock block's | pass | signoff_8 |
+| Equivalence of the final netlist with the patched RTL | proved | equivalent | make dense-equivalence in signoff_8 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 20 of 20 | signoff_8 |
+| Scan shift at 100 MHz, BIST, four-state reset, virus figures at 1.111 ns | pass | pass on all 16 chains, all 12 macros, the netlist; 4.00 issues a cycle on the virus | make dense-own-checks in signoff_8 |
+| Hand-off views | GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC for each mode | built and checked (build/dense/handoff/) | make dense-views in signoff_8 |
+
+Release 1.2 against the derivative, with the congestion, paths and drop maps:
+runs/signoff_8.rst and runs/dense_1.rst.
 
 ## Release 1.3: the 1.0 GHz grade
 
@@ -151,6 +205,21 @@ runs/release_1.rst.
 
 ## Status
 
+Closed with release 1.4:
+
+- The dense derivative: SIGNOFF PASS for `isq_dense` with release 1.2's locked limits
+  and its own die area (16,309 um2 against 16,310), the router's check clean over the
+  whole die, drop 12.8 and 13.0 mV against 15.2 mV, and our own checks passing on its
+  netlist and layout (runs/signoff_8.rst).
+- The derivative's plan review (D1 to D3 in doc/design_review.rst): the placement and
+  global-route trial set the density (0.70) before the floorplan was fixed, the
+  floorplan check takes the derivative's outline and utilization and judges the rows,
+  the drop was estimated by bump row and density and the bump rows were derived for
+  the slot, and the payload pairs keep their gaps (runs/dense_1.rst).
+- The review of release 1.3 (Y1 to Y3): the pending row of T1 gives each product's
+  window for the `s_axi_aclk` pin, and the derivative's drop map shows the short rows
+  between the northern payload pairs off its worst points.
+
 Closed with release 1.3:
 
 - The 1.0 GHz grade: SIGNOFF PASS for `isq_1g` with the grade's locked limits, the
@@ -184,17 +253,24 @@ Open:
 
 - T1: with the pin and `clk` changing in one simulation time step, the pin races
   with the edge at the AXI4-Lite clock gate's latch, and test=axi_same_step fails.
-  The pin's window (0 to 0.389 ns after its `clk` edge) is checked by the sign-off
-  timing. It stands in signoff/pending.
+  The pin's window after its `clk` edge (0 to 0.389 ns at 900 MHz, 0 to 0.350 ns in
+  the grade) is checked by the sign-off timing. It stands in signoff/pending.
 - U1: a low stop of the pin with a response waiting and its ready high cannot be
   handled, since the block cannot tell a stopped pin from a rising edge before the
   edge. The integration notes forbid it, test=axi_stopped_busy shows it, and it stands
   in signoff/pending.
-- `make eco2-review` and `make 1g-review` fail on these two runs, so `make signoff`
-  ends with an error. The grade's RTL is release 1.2's, so it misses them alike.
+- `make eco2-review`, `make 1g-review` and `make dense-review` fail on these two runs,
+  so `make signoff` ends with an error. The grade's and the derivative's RTL is
+  release 1.2's, so they miss them alike.
 - Release 1.2's drop margin is thin: 14.7 mV against 15.2 on VDD, and 18.4 mV
   against 19 at 1.25 times the power. The grade's is 0.9 mV on VSS (14.3 mV), in the
-  short rows between the two northern payload pairs.
+  short rows between the two northern payload pairs. The derivative's is 2.2 mV
+  (13.0 mV on VSS at the south payload pair).
+- The derivative's hold at FF is +0.6 ps in both modes, on a scan path between two
+  issue registers, with the SDC's 8 ps uncertainty in but little to spare for an ECO.
+  Its rows are full enough that hold repair after the tree and at global route found
+  no room for more cells at some port registers, and the hold ECO on the routed
+  layout closed them (runs/dense_1.rst).
 - One mutant survives the sign-off benches, an extra payload read during BIST
   writes, which no port shows. tests/test_bist_march.py catches it at the macro pins.
   At the release bars, which count the design's own bench alone, a second one
@@ -221,7 +297,7 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, coverage and mutation checks on
 release 1.0 and on the patched sources of ECO 1, the lock and design checks of ECO
 2's configuration, the lock, design and bench checks of the grade's configuration at
-1.000 ns, the model and script tests, synthesis and the flow through placement,
+1.000 ns and of the dense derivative's, the model and script tests, synthesis and the flow through placement,
 the equivalence check of the placed netlist, our own netlist checks on it, the early
 sign-off run on the placed layout, and the floorplan and scan target check.
 
@@ -233,18 +309,22 @@ filled ECO 1 database (`make eco2`), builds and checks the hand-off views from t
 ECO 2 database (build/handoff/: GDS, LEF, Liberty for each corner, netlist, SPEF for
 each corner, an SDC for each mode and the routed database), proves the ECO 2 netlist
 equivalent to the patched RTL. It lays out the 1.0 GHz grade from its own patched
-copy of the sources (`make 1g`: grade/1g.mk, flow/config_1g.mk) and proves its final
-netlist equivalent to that RTL, and runs the whole sign-off of the four
-configurations (signoff/isq.toml, signoff/isq_eco1.toml, signoff/isq_eco2.toml and
-signoff/isq_1g.toml). Last come the router's own DRC check of the ECO 2 and grade
-databases, the comparison of ECO 2's supply shapes up to M7 with ECO 1's and its
-altered copy, the grade's feed points against release 1.2's, and our own checks on
-the ECO 2 and grade netlists and layouts: scan shift, BIST, the four-state reset
-check, the cell counts, the power-virus figures, the IR margin and the review runs.
-The hand-off views of release 1.2 go to build/handoff/, and those of the grade
-(`make 1g-views`) to build/1g/handoff/.
+copy of the sources (`make 1g`: grade/1g.mk, flow/config_1g.mk) and the dense
+derivative from its own (`make dense`: dense/dense.mk, flow/config_dense.mk), proves
+their final netlists equivalent to that RTL, and runs the whole sign-off of the five
+configurations (signoff/isq.toml, signoff/isq_eco1.toml, signoff/isq_eco2.toml,
+signoff/isq_1g.toml and signoff/isq_dense.toml). Last come the router's own DRC check
+of the ECO 2, grade and derivative databases, the comparison of ECO 2's supply shapes
+up to M7 with ECO 1's and its altered copy, the feed points of the grade (release
+1.2's) and of the derivative (its own), the derivative's floorplan check, and our own
+checks on the ECO 2, grade and derivative netlists and layouts: scan shift, BIST, the
+four-state reset check, the cell counts, the power-virus figures, the IR margin and
+the review runs. The hand-off views of release 1.2 go to build/handoff/, those of the
+grade (`make 1g-views`) to build/1g/handoff/ and those of the derivative (`make
+dense-views`) to build/dense/handoff/.
 Other targets: `make 1g-place`, `make 1g-global-route`, `make 1g-flow
-FLOW_TARGET=NAME`, `make 1g-pictures`,
+FLOW_TARGET=NAME`, `make 1g-pictures`, `make dense-place`, `make dense-global-route`,
+`make dense-flow FLOW_TARGET=NAME`, `make dense-pictures`, `make dense-bumps`,
 `make synth`, `make place`, `make final`, `make views`, `make check-views`, `make
 eco1-synth`, `make eco1`, `make eco1-frozen`, `make eco1-picture`, `make eco2`, `make
 eco2-picture`, `make router-drc DRC_DB=FILE`, `make release-router-drc` (the same
@@ -255,9 +335,10 @@ only when the content of its inputs changes. build/ holds every generated file.
 The project needs:
 
 - the `signoff` command, which is the project's sign-off (configurations in
-  signoff/isq.toml, signoff/isq_eco1.toml, signoff/isq_eco2.toml and
-  signoff/isq_1g.toml, locked limits in signoff/isq.limits.toml and
-  signoff/isq_1g.limits.toml);
+  signoff/isq.toml, signoff/isq_eco1.toml, signoff/isq_eco2.toml,
+  signoff/isq_1g.toml and signoff/isq_dense.toml, locked limits in
+  signoff/isq.limits.toml, signoff/isq_1g.limits.toml and
+  signoff/isq_dense.limits.toml);
 - the synthesis tool, the router, the simulator and the equivalence checker listed
   in tools/README.rst, with their versions and the step each one runs;
 - OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, OpenSTA,
@@ -271,6 +352,7 @@ The project needs:
 | rtl/ | SystemVerilog RTL of release 1.0, one module a file |
 | eco/ | ECO 1: the patch of the RTL, testbenches, cases and constraints, and its make rules; the make rules of ECO 2 |
 | grade/ | make rules of the 1.0 GHz grade |
+| dense/ | make rules of the dense derivative |
 | sim/ | our own models of the two SRAM macros |
 | tb/ | the top-level testbench, the review testbench, unit benches and netlist benches |
 | model/ | the reference model and the case generators |
