@@ -745,3 +745,139 @@ One reading of the derivative's plan against the budgets, before its first layou
      - Closed. The floorplan check finds no cell within 2 um of a macro, and the
        router's own check finds no violation over the die (``make dense-router-drc``,
        signoff_8).
+
+Review of ECO 3
+---------------
+
+ECO 3 (release 1.5) clocks the AXI4-Lite slave, its register file and the
+synchronizer of ``s_axi_aresetn`` by the ``s_axi_aclk`` pin (*Chilaw-ISQ plan*,
+AXI4-Lite clock in release 1.5). Its plan was reviewed before the work, and its
+description was then reviewed once against the requirements, the plan and the
+interface specification, with a 1.111 ns ``clk`` and an AXI4-Lite edge at every second
+``clk`` edge. The cases were worked edge by edge, and the stops and requests also in
+a small simulation of the control unit of the review's own: the pin stopped high and
+low for one to four extra cycles with a write or read response waiting and started in
+either phase, a BIST start and a counter clear at both phases and across high and low
+stops, each reset alone in mid-traffic, scan shift, and the setup and hold of every
+crossing at SS and FF. Each finding of the plan review (E1 to E4) and of the release
+1.4 records (Z1 to Z3) is listed with how ECO 3 addresses it. Runs marked "to run"
+have not been run on the ECO 3 sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A toggle crossing fires a BIST start or a counter clear when one side alone is
+       reset. BIST started by a write, ``HOLD`` later written 0 and traffic resumed.
+       ``s_axi_aresetn`` alone resets the AXI4-Lite toggle, the core sees it differ
+       from its copy and runs March C- on live entries. ``rst_n`` alone does the same
+       from the other side after every core reset.
+     - serious
+     - No toggle. A request is a level that lasts one AXI4-Lite cycle, the core acts
+       on its rise once, and the core's copy follows the level in every cycle, core
+       reset included (interface specification, Requests to the core).
+     - test=reset_after_requests, test=requests_once (to run)
+   * - E2
+     - With one place per request channel, test=axi_two_requests (a write and a read
+       taken at edge 1 with ``bready`` low until edge 8) takes the second read at edge
+       10, not 2, and refuses a second write address.
+     - serious
+     - The two places per channel stay, on the pin's clock. Only the phase-sampling
+       flop and the confirmation go.
+     - test=axi_two_requests, unchanged (to run)
+   * - E3
+     - The benches drive the pin a delta after ``clk``, so every path from ``clk`` to
+       ``s_axi_aclk`` takes no cycle in RTL and zero-delay netlist simulation: a read
+       at the edge where the synchronized core reset rises returns ``STATUS[0]`` = 1
+       in simulation and 0 in silicon. test=axi_phase's 100 to 600 ps offsets lie
+       outside a clock pin's allowance.
+     - medium
+     - Every bench drives the pin in the same time step as its ``clk`` edge.
+       test=axi_phase's offsets move inside the 50 ps allowance, with its failing case
+       drawn again. test=axi_same_step and test=axi_stopped_busy keep their stimulus
+       and checks. Each bench change is listed with its reason, and no check is
+       removed.
+     - every bench run on the changed benches, test=axi_phase redrawn (to run)
+   * - E4
+     - The two trees share no clock path, so the derates on about 169 ps of tree at
+       FF add about 17 ps: a crossing needs 8 + 50 + 17 ps of hold with matched
+       trees, plus any mismatch. Padding at shared register inputs cannot be paid for
+       at SS (``hold`` reaches the ``uop_ready`` flops, about +106 ps on their
+       ``uop_data`` paths; ``clear_request`` reaches 192 counter flops and 6 gate
+       enables).
+     - medium
+     - The budget is stated with the derates, crossing hold is repaired on the
+       crossing's own net (at the launching flop from ``s_axi_aclk``, at the
+       capturing AXI4-Lite register from ``clk``), and the root delay is matched at
+       SS and FF.
+     - sign-off hold at FF of ``isq_eco3``, its crossing check with the clocks
+       declared related, its port budgets (to run)
+   * - Z1
+     - test=axi_same_step (T1) and test=axi_stopped_busy (U1) fail on the RTL that
+       releases 1.2 to 1.4 share, so no product passes the whole sign-off run.
+     - serious
+     - ECO 3, release 1.5, on release 1.2's database. The grade and the derivative
+       keep the function of releases 1.1 to 1.4, and the pending rows of T1 and U1
+       then name only them.
+     - test=axi_same_step and test=axi_stopped_busy with their stimulus and checks
+       unchanged, on the ECO 3 RTL and netlist; test=low_stop_response (to run)
+   * - Z2
+     - The derivative's hold at FF is +0.6 ps, with no room for more cells at some
+       port registers.
+     - low
+     - None in ECO 3, which is built on release 1.2's database. A later change to the
+       derivative sets its hold margin first.
+     - runs of the derivative
+   * - Z3
+     - Two tests tested a pin-placement script and a route-guide report, which are
+       build scripts.
+     - low
+     - Removed.
+     - CI
+   * - F1
+     - The control unit's bench connects ``clk`` and ``scan_en`` of the AXI4-Lite
+       clock wrapper, which release 1.5 removes, so it does not build on the ECO 3
+       sources (the elaborator stops on the two missing pins). Its checks that the
+       AXI4-Lite clock pulses at exactly the ``clk`` edges where the pin rises, and at
+       every ``clk`` edge in shift, describe the gate.
+     - low
+     - The ECO's bench changes take in this bench: the wrapper connected as in
+       release 1.5, the pin driven in the ``clk`` time step, and the shift check
+       counting the pin's own edges. The change is listed with its reason.
+     - the control unit's bench on the ECO 3 sources (to run)
+   * - F2
+     - The integration notes asked ``s_axi_aresetn`` to be held for 4 ``clk`` cycles.
+       A chip that stops the pin low and resets the master with a 4-cycle pulse in
+       the stop resets the master only. A write response that waited is then given
+       at the first edge after the restart to a master that expects none.
+     - medium
+     - The integration notes ask for ``s_axi_aresetn`` low at two rising edges of the
+       running pin, and say that a pulse inside a stop, high or low, is not seen.
+     - none in the benches, which keep the pin running through every AXI4-Lite
+       reset; test=reset_after_requests (to run)
+   * - F3
+     - The interface specification said only that an AXI4-Lite reset drops the
+       transfer in flight. With ``s_axi_aresetn`` low at edge 1, a
+       ``START`` write that the slave acts on at edge 1 or 2 raises the request level
+       before the reset lowers it at edge 3, so BIST runs though the write gets no
+       response. The same holds for ``COUNTER_CLEAR``.
+     - low
+     - None in the design: the start needs ``HOLD`` and an idle core, and the master
+       is in reset. The interface specification now states it (Clocks and resets).
+     - test=reset_after_requests, with the reset at edges 1 and 2 after a ``START``
+       and a ``COUNTER_CLEAR`` (to run)
+   * - F4
+     - In releases 1.1 to 1.4 the core's copy of the request level is reset with the
+       core. A ``START`` written, the pin held high and a core reset in the stop: the
+       level stays high, the copy is 0 when the reset ends, and BIST runs again.
+     - low
+     - None for releases 1.1 to 1.4: ``HOLD`` is set and the core is empty after the
+       reset, so the second run only delays ``uop_ready``. The interface
+       specification states it. Release 1.5 keeps the copy through the reset.
+     - test=requests_once on release 1.5 (to run). Not run on releases 1.1 to 1.4.

@@ -23,9 +23,38 @@ Clocks
        registers.
    * - ``s_axi_aclk``
      - 2.222 ns
-     - ``clk`` divided by two, rising with a rising edge of ``clk``. Each edge
-       reaches the pin 0 to 0.389 ns (35% of the core period) after the ``clk``
-       edge that it belongs to.
+     - ``clk`` divided by two, rising with a rising edge of ``clk``. In release 1.5
+       each edge of the pin comes within 50 ps of its ``clk`` edge at the block's
+       pins. In releases 1.1 to 1.4 each edge reaches the pin 0 to 0.389 ns (35% of
+       the core period) after its ``clk`` edge.
+
+Release 1.5
+~~~~~~~~~~~
+
+The AXI4-Lite registers run on ``s_axi_aclk`` itself, from a clock root of their own
+at the pin. Its root delay is set so that the mean arrival at the AXI4-Lite registers
+matches that of ``clk`` at the core registers at both corners, and the chip delivers
+the two pins within 50 ps of each other. Every path between the two clocks is timed
+as a synchronous path of one ``clk`` period.
+
+While it runs the pin must be ``clk`` divided by two, and every edge of the pin,
+rising or falling, must come within 50 ps of a rising edge of ``clk``. Each high and
+each low phase therefore lasts a whole number of ``clk`` cycles, at least one. The
+pin may stop high or low at any time for any number of ``clk`` cycles, with a
+request or a response in flight, and start again in either phase of ``clk``. No
+request is taken or answered and no AXI4-Lite output changes until it rises again,
+and the first rising edge is an AXI4-Lite edge as usual. A clock gate of the chip
+that stops the pin low needs no knowledge of the slave's state.
+
+For chip timing this means:
+
+- The two clock pins are related clocks of fixed phase, and skew between them at the
+  pins is at most 50 ps.
+- The other AXI4-Lite signals are timed against ``s_axi_aclk``, with 35% of 2.222 ns
+  (0.778 ns) outside the block in both directions.
+
+Releases 1.1 to 1.4
+~~~~~~~~~~~~~~~~~~~
 
 The block has one clock tree, from ``clk``. The level of the ``s_axi_aclk`` pin
 enables the clock gate of the AXI4-Lite registers, so these registers are clocked by
@@ -35,9 +64,9 @@ edge which took it was a rising edge of the pin. The block's constraints call th
 gated clock ``s_axi_aclk`` and define it as a generated clock of ``clk``.
 
 While it runs, the ``s_axi_aclk`` pin must be ``clk`` divided by two, rising with a
-``clk`` rising edge, with each edge 0 to 0.389 ns after its ``clk`` edge. Like every
-port delay, the window counts from the mean ``clk`` arrival at the block's
-registers. The pin may stop:
+``clk`` rising edge, with each edge 0 to 0.389 ns after its ``clk`` edge (0.350 ns
+for the grade). Like every port delay, the window counts from the mean ``clk``
+arrival at the block's registers. The pin may stop:
 
 - High, after a rising edge, at any time and for any number of ``clk`` cycles. No
   request is taken or answered and no AXI4-Lite output changes until the pin rises
@@ -65,11 +94,14 @@ For chip timing this means:
 - The block follows the phase of the pin, so the two clocks need no alignment at
   reset beyond this window.
 
+Insertion delay
+~~~~~~~~~~~~~~~
+
 The chip's clock tree must balance the block's insertion delay from the ``clk`` pin,
-which the hand-off timing models carry. On the final layout of release 1.2 (run
-signoff_6) the clock has 21.7 ps of skew and 13.3 ps of port skew at the slow corner,
-and the mean arrival at the port registers of ``clk`` is 287.8 ps (289.5 ps in
-release 1.1).
+and in release 1.5 from the ``s_axi_aclk`` pin too, as the hand-off timing models
+carry it. On the final layout of release 1.2 (run signoff_6) the clock has 21.7 ps of
+skew and 13.3 ps of port skew at the slow corner, and the mean arrival at the port
+registers of ``clk`` is 287.8 ps (289.5 ps in release 1.1).
 
 Resets
 ------
@@ -78,8 +110,11 @@ Both resets are active low and asynchronous at the pins, and each is synchronize
 two flops in its own domain. Every internal flop resets synchronously, so ``clk``
 must run while a reset is asserted, and ``s_axi_aclk`` must toggle for the AXI4-Lite
 reset. Hold each reset for at least two cycles of its own domain's clock (2 ``clk``
-cycles for ``rst_n``, 4 for ``s_axi_aresetn``), so that the synchronizer takes it
-whatever the phase of the release.
+cycles for ``rst_n``, 4 for ``s_axi_aresetn`` with the pin running), so that the
+synchronizer takes it whatever the phase of the release. ``s_axi_aresetn`` must be
+low at two rising edges of ``s_axi_aclk``. In release 1.5 a pulse that falls inside a
+stop of the pin, high or low, is not seen, so a chip that resets the master while it
+stops the pin must keep the pin running until the slave has taken the reset.
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +181,9 @@ block's registers, with a minimum of zero.
      - ``clk``
      - 0.445
    * - ``s_axi_aclk``
-     - in, as data
-     - ``clk``
-     - 0.389
+     - in
+     - clock in release 1.5, data on ``clk`` in releases 1.1 to 1.4
+     - 0.389 in releases 1.1 to 1.4
    * - other ``s_axi_*``
      - both
      - ``s_axi_aclk``
@@ -166,10 +201,20 @@ block's registers, with a minimum of zero.
      - none
      - held at 0
 
-In ``shift`` the tester clocks ``clk`` at 10 ns, and every input but ``clk`` and
-every output has 3.0 ns outside the block (30% of the period). ``scan_en`` and
-``test_mode`` are held at 1 there, and the reset pins keep their bound of one period
-and their cut hold check.
+In release 1.5 the budgets of the AXI4-Lite signals count from the mean arrival of
+``s_axi_aclk`` at its own port registers. The constraints define ``s_axi_aclk`` as a
+clock on its port, 2.222 ns and rising with ``clk`` at time 0, and add the 50 ps
+between the pins to the uncertainty of every path between the two clocks, in both
+directions: 85 ps for setup and 58 ps for hold, against 35 and 8 ps within a clock.
+They hold no clock groups, false paths or multicycle paths between the clocks, so a
+path from ``s_axi_aclk`` to ``clk`` and a path from ``clk`` to ``s_axi_aclk`` each have
+one ``clk`` period (1.111 ns) for setup and are checked for hold at the same edge.
+
+In ``shift`` the tester clocks ``clk`` at 10 ns, and in release 1.5 ``s_axi_aclk`` too,
+on the same edge and with the same uncertainty between the two. Every input but the
+clocks and every output has 3.0 ns outside the block (30% of the period). ``scan_en``
+and ``test_mode`` are held at 1 there, and the reset pins keep their bound of one
+period and their cut hold check.
 
 Pins
 ----
@@ -397,7 +442,8 @@ Scan
 
 The block has full scan in ``shift`` mode at 100 MHz, with 16 chains on
 ``scan_in[15:0]`` and ``scan_out[15:0]``. ``scan_en`` selects shift and opens every
-clock gate. ``test_mode`` makes the reset pins drive the internal resets directly.
+clock gate. In release 1.5 the AXI4-Lite chain (chain 15) shifts on ``s_axi_aclk``,
+so the tester drives both clock pins at 10 ns on the same edge. ``test_mode`` makes the reset pins drive the internal resets directly.
 Both must be low in functional use. The stitch writes a chain list with the order of
 every flop. The chains of the netlist of releases 1.1 and 1.2 hold 9,750 flops:
 
@@ -528,8 +574,8 @@ the file is read on the built clock tree. The hand-off SDC is written after that
 reading, on the routed database with both corners loaded and clocks propagated, so it
 holds the result as plain commands. Every port delay names a register clock pin as
 its ``-reference_pin``, the one nearest the mean arrival at both corners. The clock
-``s_axi_aclk`` is generated at the output of the AXI4-Lite clock gate, and it shares
-its name with the pin. Case analysis on ``scan_en`` and ``test_mode`` selects the mode.
+``s_axi_aclk`` is generated at the output of the AXI4-Lite clock gate in releases 1.1
+to 1.4, and it shares its name with the pin. In release 1.5 it is a clock on its port. Case analysis on ``scan_en`` and ``test_mode`` selects the mode.
 The driving cells name no library, so the file reads at either corner.
 
 ``make check-views`` fails unless every view is present and holds what it must:
@@ -641,11 +687,15 @@ Known limitations
   cycle for snapshot writes. With one to four branches a group the block issues 1.60
   uops a cycle. Release 1.0 took such groups at once and held them up to 9 cycles
   (*Design review*, T2).
-- ``s_axi_aclk`` may stop low only while the slave is idle (Clocks). In a zero-delay
-  simulation the pin must change after the ``clk`` edge, as a nonblocking assignment
-  on that edge makes it. A pin assigned in the same step as ``clk`` races with the
-  clock gate's latch, and the AXI4-Lite registers then miss edges (*Design review*,
-  T1).
+- In releases 1.1 to 1.4 ``s_axi_aclk`` may stop low only while the slave is idle
+  (Clocks). In a zero-delay simulation of those releases the pin must change after
+  the ``clk`` edge, as a nonblocking assignment on that edge makes it. A pin assigned
+  in the same step as ``clk`` races with the clock gate's latch, and the AXI4-Lite
+  registers then miss edges (*Design review*, T1).
+- In a zero-delay simulation of release 1.5 the pin must change in the same time
+  step as the ``clk`` edge that it belongs to. A pin driven a delta after ``clk``
+  makes every path from ``clk`` to ``s_axi_aclk`` take no cycle, where timing and
+  silicon give it one.
 - The drop figures hold only at the bump offset given under Bumps, or for the dense
   derivative at its own offset.
 - The sign-off of release 1.2's layout (runs signoff_6 and release_3) rests on these

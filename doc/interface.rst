@@ -25,17 +25,14 @@ Clocks and resets
    * - ``s_axi_aclk``
      - in
      - The AXI4-Lite clock, 2.222 ns, divided from ``clk`` at chip level and rising
-       with a rising edge of ``clk``. Its level enables the clock gate that clocks the
-       AXI4-Lite registers: a ``clk`` edge passes the gate when the pin is low in the
-       cycle before it. While the pin runs, these registers are therefore clocked by
-       ``clk`` on exactly the edges where ``s_axi_aclk`` rises, and skew between the two
-       pins costs only data margin. A flop on ``clk`` also samples the pin, so that the
-       slave acts on a request only once the edge that took it is known to have been a
-       rising edge of the pin (Registers).
+       with a rising edge of ``clk``. In release 1.5 it is the clock of the AXI4-Lite
+       registers, and its rising edges are the AXI4-Lite edges. In releases 1.1 to
+       1.4 its level enables a clock gate on ``clk`` for those registers, and a flop
+       on ``clk`` samples it (Registers).
    * - ``s_axi_aresetn``
      - in
      - AXI4-Lite reset, active low, asynchronous at the pin, synchronized by two
-       flops on the AXI4-Lite clock.
+       flops on the AXI4-Lite clock, so it acts only at AXI4-Lite edges.
 
 A core reset alone empties the queues, dispatch buffers and rename stages, restores
 the reset map and free list, invalidates every checkpoint, clears the counters and
@@ -49,6 +46,8 @@ An AXI4-Lite reset alone returns the queue limits and ``BIST_CTRL`` to their res
 values, drops the transfer in flight (no response is given for it), and holds
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
 ``s_axi_rvalid`` low. The scheduler keeps running. A BIST run in progress goes on.
+In release 1.5 an AXI4-Lite reset needs the pin running, because it acts only at
+rising edges of the pin.
 
 Each reset pin passes two synchronizer stages. When ``rst_n`` is low in cycle *t*,
 the core is in reset from cycle *t* + 2. When ``rst_n`` is high in cycle *t* after a
@@ -57,6 +56,12 @@ reset, the core leaves reset in cycle *t* + 2 and, with ``HOLD`` clear,
 ``s_axi_aresetn`` is high at a rising edge of ``s_axi_aclk`` (edge 1) after a reset,
 the ready outputs are high from edge 2, and a transfer offered then is taken at
 edge 3. From then on each port accepts a transfer in any cycle.
+
+When ``s_axi_aresetn`` is low at a rising edge of ``s_axi_aclk`` (edge 1), the ready
+and valid outputs are low from edge 2, and the AXI4-Lite registers take their reset
+values at edge 3. A transfer whose response has not been taken by edge 2 gets none.
+A write of ``START`` or ``COUNTER_CLEAR`` that the slave acts on at edge 1 or 2 still
+starts BIST or clears the counters, though its response is never given.
 
 Ports
 -----
@@ -558,6 +563,23 @@ Requests that meet
        the new limit.
    * - A BIST start while uops are in flight
      - The start answers SLVERR and nothing changes.
+   * - A BIST start while BIST runs
+     - The start answers SLVERR and nothing changes.
+   * - A counter clear and an event at the ``clk`` edge where the clear acts
+     - The clear wins. The counter reads 0 after that edge and the event is not
+       counted.
+   * - A read of a core register and a core update at its access edge
+     - The read returns the value before the update.
+   * - A BIST start or a counter clear and a core reset at the edge where it acts
+     - The reset wins. BIST does not run and the counters are 0. In release 1.5 the
+       request does not act after the reset ends (Requests to the core).
+   * - A BIST start or a counter clear and an AXI4-Lite reset
+     - The request has acted already, at the ``clk`` edge after its access edge.
+       The reset lowers the level and starts or clears nothing.
+   * - A write of ``QLIMITq`` or ``HOLD`` and rename in the cycle after its access
+       edge
+     - Rename uses the new value from the ``clk`` edge after the access edge, and
+       groups taken before then are renamed as usual.
    * - Retire, release, recovery or load return during BIST
      - Retire and load return act as usual. No checkpoint is live during BIST, so
        a recovery or release is ignored.
@@ -565,19 +587,17 @@ Requests that meet
 Registers
 ---------
 
-An AXI4-Lite edge is a ``clk`` edge that the AXI4-Lite clock gate passes, which is
-every edge that follows a cycle with ``s_axi_aclk`` low. While the pin runs these are
-exactly its rising edges.
+An AXI4-Lite edge is a rising edge of ``s_axi_aclk``. In release 1.5 the slave, the
+register file and the synchronizer of ``s_axi_aresetn`` are clocked by the pin. While
+the pin runs, every second rising edge of ``clk`` is an AXI4-Lite edge.
 
-The AXI4-Lite slave records each request handshake (``awvalid`` with ``awready``,
-``wvalid`` with ``wready``, ``arvalid`` with ``arready``) at the edge that takes it,
-and acts on it at the next AXI4-Lite edge, and only if that edge shows the pin to
-have risen at the first. So that a request taken at one edge and another at the next
-both find room, each request channel has two places: a held register and the
+The slave records each request handshake (``awvalid`` with ``awready``, ``wvalid``
+with ``wready``, ``arvalid`` with ``arready``) at the edge that takes it, and acts on
+it at the next AXI4-Lite edge. So that a request taken at one edge and another at the
+next both find room, each request channel has two places: a held register and the
 register that recorded it. A channel's ready output is low while its held register
-holds a request or a request that the slave has acted on waits in the recording
-register. It therefore stays high at the edge that takes a request and falls at the
-next edge if the request is held then.
+holds a request. It therefore stays high at the edge that takes a request and falls
+at the next edge if the request is held then.
 
 At the edge where the slave acts on a request, a write starts once its address and
 data have both been taken, and a read starts if no part of a write is held or acted
@@ -588,17 +608,35 @@ edge *n* + 1. A request that finds a response waiting stays held and starts at t
 edge after the one at which the response is taken. A response is taken at the edge
 where its ready is seen with it, and its valid falls there.
 
-While ``s_axi_aclk`` is held high the AXI4-Lite registers get no clock, so no request
-is taken or answered and no output changes. While it is held low every ``clk`` edge
-is an AXI4-Lite edge, but none of them shows a rising pin, so each request recorded
-at them is dropped. If the slave was idle when the pin stopped (no response waiting
-and no request taken at the last rising edge or held), nothing is then answered and
-no output changes. A response that waits with its ready high when the pin stops low
-is taken at the first held edge, which the master never sees, so the integration
-notes allow a low stop only when the slave is idle. After either stop, the first
-rising edge of the pin is an AXI4-Lite edge as usual, in either phase of ``clk``.
-``s_axi_aresetn`` is synchronized on the AXI4-Lite clock, so during a low stop it acts
-at the held edges, and a pulse that ends within a high stop is not seen.
+The pin may stop high or low at any time, with a request or a response in flight,
+and start again in either phase of ``clk``. The slave simply sees no edge: no
+request is taken or answered and no output changes until the next rising edge of the
+pin, which is an AXI4-Lite edge as usual. A request level to the core (below) stays
+high through the stop.
+
+Releases 1.1 to 1.4
+~~~~~~~~~~~~~~~~~~~
+
+In releases 1.1 to 1.4 an AXI4-Lite edge is a ``clk`` edge that the AXI4-Lite clock
+gate passes, which is every edge that follows a cycle with ``s_axi_aclk`` low. While
+the pin runs these are exactly its rising edges. The slave acts on a recorded
+handshake at the next AXI4-Lite edge only if a flop on ``clk`` that samples the pin
+shows the first edge to have been a rising edge of the pin, and a channel's ready is
+also low while a request that the slave has acted on waits in the recording
+register. Otherwise the slave behaves as above.
+
+While the pin is held high no request is taken or answered and no output changes.
+While it is held low every ``clk`` edge is an AXI4-Lite edge, but none of them shows
+a rising pin, so each request recorded at them is dropped. A response that waits
+with its ready high when the pin stops low is taken at the first held edge, which
+the master never sees, so the pin may stop low only while the slave is idle (no
+response waiting, and no request taken at the last rising edge or held). After
+either stop, the first rising edge of the pin is an AXI4-Lite edge, in either phase
+of ``clk``. ``s_axi_aresetn`` acts at the held edges of a low stop, and a pulse that
+ends within a high stop is not seen.
+
+Register map
+~~~~~~~~~~~~
 
 The AXI4-Lite slave decodes a 12-bit byte address. Registers are 32 bits wide. An
 unmapped address answers DECERR. A write to a read-only register answers SLVERR
@@ -688,6 +726,35 @@ stall cycle one cycle later. A write of 1 to ``COUNTER_CLEAR`` clears the counte
 at the end of the cycle in which ``s_axi_bvalid`` rises for the write, in place of
 counting there. The issues up to that cycle and the stall cycles up to the one
 before it are lost, and every later event is counted.
+
+Requests to the core
+~~~~~~~~~~~~~~~~~~~~
+
+Core values that the slave reads (``STATUS``, ``BIST_STATUS``, the counters and the
+core's reset state) are levels, taken at the access edge as they stand in the
+``clk`` cycle that ends at that edge. An event counted at the access edge itself is
+not in the value read. A write of ``QLIMITq`` or ``BIST_CTRL.HOLD`` changes the
+register at the access edge, and the core uses the new value from the next ``clk``
+edge.
+
+A write of ``START`` or of ``COUNTER_CLEAR`` that answers OKAY raises a request level
+at its access edge. The level stays high for exactly one AXI4-Lite cycle, two
+``clk`` cycles while the pin runs and longer if the pin stops. Two such writes are at
+least two AXI4-Lite cycles apart, so the level is low for at least one cycle between
+them. The core acts once, at the rise of the level: at the first ``clk`` edge after
+the access edge, BIST starts or the counters clear, whatever the phase of the pin and
+however long it stops. The core keeps a copy of each level that follows it in every
+cycle.
+
+- In release 1.5 the copy also follows the level during a core reset. A level that
+  is still high when a core reset ends does not act again. A start or clear whose
+  first ``clk`` edge falls in a core reset is lost to the reset: BIST does not run
+  (``BIST_STATUS`` reads 0), though the write answered OKAY.
+- An AXI4-Lite reset only lowers the levels, so it never starts BIST or clears the
+  counters.
+- In releases 1.1 to 1.4 the copy is reset with the core. A level that is still high
+  when a core reset ends, which needs the pin held high across the reset, starts BIST
+  again or clears the counters again once the reset ends.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -26,7 +26,8 @@ cut the loop.
    * - Core clock
      - ``clk``, 1.111 ns (900 MHz)
    * - AXI4-Lite clock
-     - ``s_axi_aclk``, 2.222 ns, made inside the block from ``clk`` (see Clocking)
+     - ``s_axi_aclk``, 2.222 ns, a clock pin of its own in release 1.5, made inside
+       the block from ``clk`` in releases 1.0 to 1.4 (see Clocking)
    * - Resets
      - ``rst_n`` (core) and ``s_axi_aresetn`` (AXI4-Lite), active low
    * - Entries per queue
@@ -418,7 +419,8 @@ throughout for wide enabled registers, each an ICG cell with its test enable on
 After the tree the constraints are read again against it, so that the port delays
 count from the built mean arrival, and setup and hold are repaired at both corners.
 
-The AXI4-Lite registers run on ``clk`` itself. The ``s_axi_aclk`` pin, inverted,
+In releases 1.0 to 1.4 the AXI4-Lite registers run on ``clk`` itself. The
+``s_axi_aclk`` pin, inverted,
 enables a clock gate on ``clk``, so the gated clock pulses on exactly the ``clk``
 edges where ``s_axi_aclk`` rises. The pin changes within 0.389 ns after a ``clk``
 rising edge, so it is settled before the gate's latch closes at the next edge. The
@@ -449,9 +451,86 @@ come before the slave acts on the first. Responses are still taken at their edge
 since a response's valid must fall at the edge that takes it, so the pin may stop
 low only while no response waits (integration notes).
 
-In ``shift`` the tester clocks ``clk`` at 10 ns. ``scan_en`` opens every clock gate,
-the AXI4-Lite one included, so every flop shifts on ``clk`` whatever ``s_axi_aclk``
-does.
+In ``shift`` the tester clocks ``clk`` at 10 ns. In releases 1.0 to 1.4 ``scan_en``
+opens every clock gate, the AXI4-Lite one included, so every flop shifts on ``clk``
+whatever ``s_axi_aclk`` does.
+
+AXI4-Lite clock in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate enabled by the pin's level cannot tell a stopped pin from a rising one before
+the edge, so releases 1.1 to 1.4 lose a response when the pin stops low with the
+response waiting (U1), and race at the gate's latch when the pin and ``clk`` change
+in one simulation step (T1). In release 1.5 (ECO 3) the slave, the register file and
+the synchronizer of ``s_axi_aresetn`` are clocked by the ``s_axi_aclk`` pin through the
+clock-buffer wrapper, with clock gates on that clock for wide enabled registers as
+elsewhere. The phase-sampling flop and the confirmation of requests go. The two
+places per request channel stay (U2), so the pins behave as before while the pin
+runs, and a stopped pin simply gives no edge.
+
+The chip delivers the two pins within 50 ps of each other, and the two clocks keep a
+fixed phase, so every path between them is a timed synchronous path. The constraints
+hold no clock groups, false paths or multicycle paths between them. A path in either
+direction has one ``clk`` period, and its hold is checked at the same edge. The 50 ps
+is added to the uncertainty of every such path: 85 ps for setup and 58 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Nets
+     - Reaches
+   * - ``s_axi_aclk`` to ``clk``
+     - ``queue_limit``, ``hold``, ``start_request``, ``clear_request``
+     - credits and queue writes, the ``uop_ready`` flops, the BIST engine and its
+       gate, 192 counter flops and the 6 counter gate enables
+   * - ``clk`` to ``s_axi_aclk``
+     - core reset, core idle, BIST status, counters
+     - read data and responses, and the enables of the registers written
+
+A request to the core (BIST start, counter clear) is a level that lasts one
+AXI4-Lite cycle, and the core acts on its rise, detected by a copy flop on ``clk``
+that follows the level in every cycle, core reset included. The two sides are in
+different reset domains, so no request is a toggle (E1). Core values are read as
+levels at an AXI4-Lite edge.
+
+Budgets. The two trees share no clock path, so no common-path credit offsets the
+derates on their insertion delays, 10% of the tree in all (5% late on one side, 5%
+early on the other). For setup at SS, with about 288 ps of tree, a crossing has
+(1.111 - 0.085 - 0.029) / 1.05 = 0.950 ns for clock-to-output, logic and setup,
+against 1.025 ns within ``clk``. A crossing thus loses about 79 ps of slack against
+release 1.2's constraints (50 ps of uncertainty and 29 ps of derate). Release 1.2's
+worst path has +114 ps at SS, so every crossing keeps about +35 ps before hold
+repair. For hold at
+FF, with about 169 ps of tree, a crossing needs 8 + 50 + 17 = 75 ps, plus any
+difference between the two trees' mean arrivals, where the shared tree needs about
+13 ps today (E4).
+
+Crossing hold is repaired where the crossing's own net pays for it at SS, never at a
+shared register input. A net from ``s_axi_aclk`` to ``clk`` takes its delay cells at
+its launching flop before it fans out: ``clear_request`` before its 192 counter flops
+and 6 gate enables, and ``hold`` before the ``uop_ready`` flops, whose other paths
+have about +106 ps at SS. A path from ``clk`` to ``s_axi_aclk`` takes them at the
+AXI4-Lite register that captures it, whose other paths are AXI4-Lite paths with
+2.222 ns.
+
+Tree. The AXI4-Lite branch, behind one gate of the ``clk`` tree in releases 1.0 to
+1.4, moves to a root at the ``s_axi_aclk`` pin on the north edge. Its root delay is
+chosen so that the mean arrival at the AXI4-Lite registers matches the mean arrival
+of ``clk`` at the core registers within what the hold budget leaves, at SS and at FF
+both, since a delay chain and a tree scale differently between corners. The rest of
+the ``clk`` tree keeps its cells and sinks.
+
+Scan. Each chain keeps one clock, or takes a lockup latch where it changes clock. The
+AXI4-Lite chain holds only flops on ``s_axi_aclk``: the three confirmation flops
+leave it, and the phase-sampling flop leaves its core chain. In ``shift`` the tester
+drives both pins at 10 ns on the same edge, with the same uncertainty between them as
+in ``func``, and the scan-shift simulation drives both pins.
+
+Simulation. Every testbench drives the pin in the same time step as its ``clk`` edge.
+A pin driven a delta after ``clk`` (a nonblocking assignment at the ``clk`` edge)
+makes every path from ``clk`` to ``s_axi_aclk`` take no cycle in RTL and zero-delay
+netlist simulation (E3).
 
 Timing repair
 ~~~~~~~~~~~~~
@@ -507,7 +586,8 @@ Resets
 ------
 
 Both reset pins are asynchronous and are synchronized by two flops in their own
-domain, the AXI4-Lite one on the gated AXI clock. Every other flop resets
+domain, the AXI4-Lite one on the gated AXI clock in releases 1.0 to 1.4 and on the
+``s_axi_aclk`` pin in release 1.5. Every other flop resets
 synchronously, because ASAP7's scan flops have no reset pin. In ``test_mode`` the
 pins drive the internal resets directly, so that the tester controls them.
 
