@@ -44,7 +44,9 @@ EQ_NETLIST ?= $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
 EQ_STAMP := $(EQ_DIR)/inputs.sha256
 EQ_PASS := $(EQ_DIR)/pass
 EQ_BUDGET ?= 900
-EQ_SETTINGS := TOP ENTRIES THREADS EQ_BUDGET EQUIVALENCE_VERSION SYNTH_VERSION SLOW_CELL_LIBS MACRO_LIBS
+# The clock pins of the design; ECO 3 adds s_axi_aclk.
+EQ_CLOCKS ?= clk
+EQ_SETTINGS := TOP ENTRIES THREADS EQ_BUDGET EQ_CLOCKS EQUIVALENCE_VERSION SYNTH_VERSION SLOW_CELL_LIBS MACRO_LIBS
 
 $(EQ_STAMP): $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(EQ_NETLIST) $(SYNTH_DIR)/words.v $(CLOCK_GATE_RTL) $(CLOCK_GATE_CELL) tools/eqcheck.py,$(EQ_SETTINGS))
@@ -58,7 +60,7 @@ $(EQ_PASS): $(EQ_STAMP)
 	python3 tools/eqcheck.py --top $(TOP) --netlist $(EQ_NETLIST) --words $(SYNTH_DIR)/words.v \
 	    --work $(EQ_DIR)/run --cell-libs $(SLOW_CELL_LIBS) --macro-libs $(MACRO_LIBS) \
 	    --gate-top isq_clock_gate --gate-rtl $(CLOCK_GATE_RTL) --gate-cell $(CLOCK_GATE_CELL) \
-	    --clock clk --constant scan_en=0 --remove-port scan_out --hints $(SYNTH_DIR)/stages \
+	    $(foreach clock,$(EQ_CLOCKS),--clock $(clock)) --constant scan_en=0 --remove-port scan_out --hints $(SYNTH_DIR)/stages \
 	    --budget $(EQ_BUDGET) --threads $(THREADS)
 	@touch $@
 
