@@ -67,8 +67,9 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(VIEW_MODEL_SDC) $(VI
 
 # CHECK
 VIEW_TIMER ?= sta
+VIEW_CLOCKS ?= clk
 
 .PHONY: check-views
 check-views: $(HANDOFF_VIEWS)
 	python3 scripts/check_views.py --dir $(HANDOFF_DIR) --top $(TOP) --timer $(VIEW_TIMER) \
-	    --slow-libs $(VIEW_LIBS_slow) --fast-libs $(VIEW_LIBS_fast)
+	    --slow-libs $(VIEW_LIBS_slow) --fast-libs $(VIEW_LIBS_fast) --clocks $(VIEW_CLOCKS)

@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-from simulation import CannotRun, PLACED_NETLIST, ROOT, SRAM_MODELS, cell_models, clock_period_ns, design_files, escaped_instances, \
+from simulation import TESTBENCH_DIR, CannotRun, PLACED_NETLIST, ROOT, SRAM_MODELS, cell_models, clock_period_ns, design_files, escaped_instances, \
     escaped_path, report, require, simulate
 
 # MACROS
@@ -71,7 +71,7 @@ def main():
             design, source = cell_models(work) + [netlist], f"{args.netlist} (sha256 {digest})"
             probes = macro_probes(netlist)
         write_probes(work, probes)
-        log, code = simulate(work, design + models + [ROOT / "tb" / "netlist" / "isq_bist_tb.sv"], "isq_bist_tb",
+        log, code = simulate(work, design + models + [TESTBENCH_DIR / "isq_bist_tb.sv"], "isq_bist_tb",
                              [f"+incdir+{work}", f"+period_ns={clock_period_ns()}"] + args.plusarg, timeout=args.timeout)
         status = re.search(r"^BIST status (\w+) busy (\S) done (\S) fail (\S) macros (\S+) after (\d+) cycles", log,
                            re.M)

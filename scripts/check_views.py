@@ -16,7 +16,6 @@ EDGES = ("north", "south", "east", "west")
 SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 SUPPLY_LAYER = "M9"             # the bumps land on the top straps
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
-CLOCK_PINS = ("clk",)
 TIMER_SECONDS = 600
 
 
@@ -219,7 +218,7 @@ def liberty_pins(cell):
     return pins
 
 
-def clock_to_output(pins):
+def clock_to_output(pins, clocks):
     """The first value of the late rising-edge cell_rise table of every output pin."""
     delays = {}
     for name, pin in pins.items():
@@ -227,7 +226,7 @@ def clock_to_output(pins):
             continue
         for timing in pin.find("timing"):
             if (timing.attributes.get("timing_type") == "rising_edge"
-                    and timing.attributes.get("related_pin") in CLOCK_PINS
+                    and timing.attributes.get("related_pin") in clocks
                     and "sdf_cond" not in timing.attributes):
                 values = table_values(timing, "cell_rise")
                 if values:
@@ -235,7 +234,7 @@ def clock_to_output(pins):
     return delays
 
 
-def check_liberty(report, path, corner, top, ports):
+def check_liberty(report, path, corner, top, ports, clocks):
     library = read_liberty(path)
     libraries = library.find("library")
     cells = [cell for group in libraries for cell in group.find("cell") if cell.args == top]
@@ -255,7 +254,17 @@ def check_liberty(report, path, corner, top, ports):
     needed = ("rising_edge", "setup_rising", "hold_rising")
     report.item(all(kinds.get(kind) for kind in needed), f"lib {corner}",
                 "timing arcs: " + ", ".join(f"{kind} {kinds.get(kind, 0)}" for kind in needed))
-    return clock_to_output(pins)
+    # Each clock pin launches outputs and times inputs of its own.
+    for clock in clocks:
+        related = {}
+        for pin in pins.values():
+            for timing in pin.find("timing"):
+                if timing.attributes.get("related_pin") == clock:
+                    kind = timing.attributes.get("timing_type", "combinational")
+                    related[kind] = related.get(kind, 0) + 1
+        report.item(clock in pins and all(related.get(kind) for kind in needed), f"lib {corner}",
+                    f"clock {clock}: " + ", ".join(f"{kind} {related.get(kind, 0)}" for kind in needed))
+    return clock_to_output(pins, clocks)
 
 
 def check_corners(report, delays):
@@ -419,6 +428,7 @@ def main():
     parser.add_argument("--timer", default="sta")
     parser.add_argument("--slow-libs", nargs="+", required=True)
     parser.add_argument("--fast-libs", nargs="+", required=True)
+    parser.add_argument("--clocks", nargs="+", default=["clk"], help="clock pins of the timing model")
     args = parser.parse_args()
     folder = Path(args.dir)
     top = args.top
@@ -461,7 +471,7 @@ def main():
     delays = {}
     for corner in CORNERS:
         delays[corner] = guarded(f"lib {corner}", check_liberty, report, views[f"lib {corner}"], corner, top,
-                                 ports) or {}
+                                 ports, args.clocks) or {}
         guarded(f"spef {corner}", check_spef, report, views[f"spef {corner}"], corner, top, ports)
     check_corners(report, delays)
 

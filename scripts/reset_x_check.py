@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-from simulation import CannotRun, ROOT, SRAM_MODELS, cell_models, clock_period_ns, design_files, report, require, simulate
+from simulation import TESTBENCH_DIR, CannotRun, ROOT, SRAM_MODELS, cell_models, clock_period_ns, design_files, report, require, simulate
 
 CONTROLS = ["uop_ready[0]", "uop_ready[1]", "uop_ready[2]", "uop_ready[3]", "issue_valid[0]", "issue_valid[1]",
             "issue_valid[2]", "issue_valid[3]", "s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_arready",
@@ -34,7 +34,7 @@ def main():
             design, source_text = [require(path, "design file") for path in args.files], " ".join(args.files)
         else:
             design, source_text = design_files(), "the RTL of design.json"
-        files = design + SRAM_MODELS + [ROOT / "tb" / "netlist" / "isq_reset_x_tb.sv"]
+        files = design + SRAM_MODELS + [TESTBENCH_DIR / "isq_reset_x_tb.sv"]
         log, code = simulate(work, files, "isq_reset_x_tb", [f"+cycles={args.cycles}", f"+seed={args.seed}", f"+period_ns={clock_period_ns()}"],
                              args.timeout)
         summary = re.search(r"^XCHECK cycles (\d+) checked (\d+) unknown (\d+) issued (\d+) axi (\d+) "

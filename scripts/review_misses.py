@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Runs of the review bench that the design fails, run apart from the sign-off bench.
+"""Runs of the review bench apart from the sign-off bench: those that a release misses,
+and runs on a final netlist.
 
 The sign-off's coverage and mutant checks need every run of every bench to pass, so
 the runs that show a miss of the design stay out of its list and run here. Each prints
@@ -8,6 +9,7 @@ PASS or MISS, and the script fails while any run misses.
 import argparse
 import os
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from simulation import CannotRun, ROOT, SRAM_MODELS, cell_models, clock_period_ns, design_files, report, require, simulate
@@ -28,35 +30,48 @@ def main():
     parser.add_argument("--bench", default=str(BENCH))
     parser.add_argument("--netlist", help="run on this netlist instead of the RTL of design.json")
     parser.add_argument("--runs", nargs="+", help="these runs, such as test=axi_stopped, instead of release 1.0's")
+    parser.add_argument("--jobs", type=int, default=1, help="runs at a time, each in a folder of its own")
     args = parser.parse_args()
 
     work = Path(args.work)
     try:
         work.mkdir(parents=True, exist_ok=True)
-        if args.netlist:
-            design = cell_models(work) + [require(args.netlist, "netlist")]
-        else:
-            design = design_files()
-        files = list(SRAM_MODELS) + design + [require(Path(args.bench), "review bench")]
         chosen = args.runs or RELEASE_1_0
-        runs = [(plusargs, miss) for plusargs, miss in MISSES if plusargs in chosen]
-        if len(runs) != len(chosen):
-            raise CannotRun(f"unknown run in {args.runs}")
-        cases = work / "tests"
-        if not cases.exists():
-            os.symlink(ROOT / "tests", cases)
-        results = []
-        for plusargs, miss in runs:
+        known = dict(MISSES)
+        unknown = [plusargs for plusargs in chosen if not plusargs.startswith("test=") or plusargs[5:] == ""]
+        if unknown:
+            raise CannotRun(f"unknown run in {unknown}")
+        runs = [(plusargs, known.get(plusargs, "the run fails")) for plusargs in chosen]
+        bench = require(Path(args.bench), "review bench")
+        netlist = require(args.netlist, "netlist") if args.netlist else None
+        rtl = None if netlist else design_files()
+        period = clock_period_ns()
+
+        def run(item):
+            plusargs, miss = item
             name = plusargs.replace("=", "_")
-            text, code = simulate(work, files, "isq_review_tb", ["+" + plusargs, f"+period_ns={clock_period_ns()}"],
-                                  timeout=900 if args.netlist else 300, log_name=f"{name}.log")
+            folder = work / name if args.jobs > 1 else work
+            folder.mkdir(parents=True, exist_ok=True)
+            design = cell_models(folder) + [netlist] if netlist else rtl
+            cases = folder / "tests"
+            if not cases.exists():
+                os.symlink(ROOT / "tests", cases)
+            text, code = simulate(folder, list(SRAM_MODELS) + design + [bench], "isq_review_tb",
+                                  ["+" + plusargs, f"+period_ns={period}"],
+                                  timeout=1800 if netlist else 300, log_name=f"{name}.log")
             lines = [line for line in text.splitlines() if line.strip()]
             if code != 0 and not any("BENCH" in line for line in lines):
-                raise CannotRun(f"{plusargs}: the simulator stopped with code {code}; see {work / (name + '.log')}")
+                raise CannotRun(f"{plusargs}: the simulator stopped with code {code}; see {folder / (name + '.log')}")
             passed = bool(lines) and lines[-1].strip() == "BENCH PASS" and not any("BENCH FAIL" in l for l in lines)
             first_error = next((line.strip() for line in lines if "ERROR" in line or "BENCH FAIL" in line), "")
+            return plusargs, passed, "passes" if passed else f"MISS, {miss}: {first_error[:160]}"
+
+        with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            outcomes = list(pool.map(run, runs))
+        results = []
+        for plusargs, passed, text in outcomes:
             results.append(passed)
-            report(passed, plusargs, "passes" if passed else f"MISS, {miss}: {first_error[:160]}")
+            report(passed, plusargs, text)
     except CannotRun as error:
         report(False, "review misses", f"can't run: {error}")
         print("REVIEW MISSES FAIL")

@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from simulation import CannotRun, PLACED_NETLIST, ROOT, SRAM_MODELS, cell_models, report, require, simulate
+from simulation import TESTBENCH_DIR, CannotRun, PLACED_NETLIST, ROOT, SRAM_MODELS, cell_models, report, require, simulate
 
 CHAIN_COUNT = 16
 SHIFT_PERIOD_NS = 10.0
@@ -62,7 +62,7 @@ def main():
         chains = read_chains(args.chains, args.count)
         work = Path(args.work).resolve()
         work.mkdir(parents=True, exist_ok=True)
-        files = cell_models(work) + SRAM_MODELS + [netlist, ROOT / "tb" / "netlist" / "isq_scan_shift_tb.sv"]
+        files = cell_models(work) + SRAM_MODELS + [netlist, TESTBENCH_DIR / "isq_scan_shift_tb.sv"]
         plusargs = [f"+period_ns={SHIFT_PERIOD_NS}", f"+pattern={args.pattern}", f"+lead_in={args.lead_in}"]
         for index, chain in sorted(chains.items()):
             plusargs += [f"+length{index}={chain['length']}", f"+invert{index}={chain['invert']}"]

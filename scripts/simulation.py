@@ -8,7 +8,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 PLACED_NETLIST = ROOT / "build" / "flow" / "isq_placed.v"
 SRAM_MODELS = [ROOT / "sim" / "fakeram_32x46.v", ROOT / "sim" / "fakeregfile_32x46.v"]
-TESTBENCH_DIR = ROOT / "tb" / "netlist"
+# TESTBENCH_ROOT names another bench folder, such as the patched copy of an ECO.
+TESTBENCH_ROOT = Path(os.environ.get("TESTBENCH_ROOT") or ROOT / "tb")
+if not TESTBENCH_ROOT.is_absolute():
+    TESTBENCH_ROOT = ROOT / TESTBENCH_ROOT
+TESTBENCH_DIR = TESTBENCH_ROOT / "netlist"
 
 # The kit ships behavioural models of its RVT cells only. The LVT and SLVT cells
 # have the same functions, so their models are copies under the other names.

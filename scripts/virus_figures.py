@@ -6,7 +6,7 @@ import shutil
 import sys
 from pathlib import Path
 
-from simulation import CannotRun, ROOT, SRAM_MODELS, cell_models, clock_period_ns, design_files, escaped_instances, escaped_path, \
+from simulation import TESTBENCH_DIR, TESTBENCH_ROOT, CannotRun, ROOT, SRAM_MODELS, cell_models, clock_period_ns, design_files, escaped_instances, escaped_path, \
     report, require, simulate
 
 FINAL_NETLIST = ROOT / "build" / "flow" / "orfs" / "results" / "asap7" / "isq" / "base" / "6_final.v"
@@ -238,7 +238,7 @@ def main():
             probes = netlist_probes(netlist, entries)
         widths = write_probes(work, probes)
         widths["issue_valid"] = QUEUES
-        files = design + SRAM_MODELS + [ROOT / "tb" / "isq_tb.sv", ROOT / "tb" / "netlist" / "isq_virus_tb.sv"]
+        files = design + SRAM_MODELS + [TESTBENCH_ROOT / "isq_tb.sv", TESTBENCH_DIR / "isq_virus_tb.sv"]
         period = clock_period_ns()
         log, code = simulate(work, files, "isq_virus_tb", ["+test=workload", f"+incdir+{work}", f"+period_ns={period}"],
                              args.timeout)
