@@ -67,6 +67,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include grade/1g.mk
 include dense/dense.mk
 
@@ -99,6 +100,8 @@ ci-function:
 	signoff run $(G1_CONFIG) --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_1g
 	$(MAKE) dense-source
 	signoff run $(DENSE_CONFIG) --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_dense
+	$(MAKE) eco3-source
+	signoff run $(ECO3_CONFIG) --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_eco3
 
 ci-layout:
 	$(MAKE) place
@@ -111,10 +114,11 @@ ci-layout:
 
 # Full run outside CI: release 1.0 to GDS and its sign-off, ECO 1 on its routed
 # database, ECO 2 on the filled ECO 1 database with the hand-off views, the 1.0 GHz
-# grade and the dense derivative from their RTL with their own views, equivalence of
-# the final netlists, the sign-off of all five, the router's own check of the ECO 2,
-# grade and derivative databases, our own checks of those layouts and the review
-# runs. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# grade and the dense derivative from their RTL with their own views, ECO 3 on the
+# filled ECO 2 database with its views, equivalence of the final netlists, the
+# sign-off of all six, the router's own check of the ECO 2, grade, derivative and
+# ECO 3 databases, our own checks of those layouts and the review runs.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 signoff:
@@ -132,12 +136,17 @@ signoff:
 	$(MAKE) dense
 	$(MAKE) dense-views
 	$(MAKE) dense-equivalence
+	$(MAKE) eco3-synth
+	$(MAKE) eco3
+	$(MAKE) eco3-views
+	$(MAKE) eco3-equivalence
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(G1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(DENSE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco2-router-drc || status=1; \
 	$(MAKE) eco2-supply-check || status=1; \
 	$(MAKE) eco2-supply-check-altered || status=1; \
@@ -152,9 +161,15 @@ signoff:
 	$(MAKE) dense-floorplan-check || status=1; \
 	$(MAKE) dense-own-checks || status=1; \
 	$(MAKE) dense-ir-margin || status=1; \
+	$(MAKE) eco3-router-drc || status=1; \
+	$(MAKE) eco3-supply-check || status=1; \
+	$(MAKE) eco3-own-checks || status=1; \
+	$(MAKE) eco3-tree-arrivals || status=1; \
+	$(MAKE) eco3-ir-margin || status=1; \
 	$(MAKE) eco2-review || status=1; \
 	$(MAKE) 1g-review || status=1; \
 	$(MAKE) dense-review || status=1; \
+	$(MAKE) eco3-review || status=1; \
 	exit $$status
 
 clean:

@@ -51,7 +51,7 @@ if {$step eq "constraints"} {
   set text [read $channel]
   close $channel
   regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
-  regsub -all -line {^(set_clock_uncertainty .*) ([^\s\[\]{}]+)$} $text {\1 [get_clocks {\2}]} text
+  regsub -all -line {^(set_clock_uncertainty .*) ([A-Za-z_][^\s\[\]{}]*)$} $text {\1 [get_clocks {\2}]} text
   set channel [open $file w]
   puts -nonewline $channel $text
   close $channel

@@ -1,0 +1,11 @@
+# ECO 2's filled layout without its fill cells, as the base of the functional ECO.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco2_fill.odb eco2_fill.sdc
+
+set block [ord::get_db_block]
+set before [llength [$block getInsts]]
+remove_fillers
+set after [llength [$block getInsts]]
+puts "eco3_base.tcl: [expr {$before - $after}] fill cells removed, $after instances left"
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_base.odb
