@@ -755,13 +755,15 @@ AXI4-Lite clock in release 1.5). Its plan was reviewed before the work, and its
 description was then reviewed once against the requirements, the plan and the
 interface specification, with a 1.111 ns ``clk`` and an AXI4-Lite edge at every second
 ``clk`` edge. The cases were worked edge by edge, and the stops and requests also in
-a small simulation of the control unit of the review's own: the pin stopped high and
+a short simulation of the control unit that is not kept in the project: the pin stopped high and
 low for one to four extra cycles with a write or read response waiting and started in
 either phase, a BIST start and a counter clear at both phases and across high and low
 stops, each reset alone in mid-traffic, scan shift, and the setup and hold of every
 crossing at SS and FF. Each finding of the plan review (E1 to E4) and of the release
-1.4 records (Z1 to Z3) is listed with how ECO 3 addresses it. Runs marked "to run"
-have not been run on the ECO 3 sources.
+1.4 records (Z1 to Z3) is listed with how ECO 3 addresses it. The runs named below
+passed on the ECO 3 sources and on the final netlist of run eco3_1 (runs/eco3_1.rst),
+and each new run was seen to fail on a changed copy of the RTL or bench, as listed
+there.
 
 .. list-table::
    :header-rows: 1
@@ -782,7 +784,9 @@ have not been run on the ECO 3 sources.
      - No toggle. A request is a level that lasts one AXI4-Lite cycle, the core acts
        on its rise once, and the core's copy follows the level in every cycle, core
        reset included (interface specification, Requests to the core).
-     - test=reset_after_requests, test=requests_once (to run)
+     - test=reset_after_requests and test=requests_once, on the RTL and the final
+       netlist. reset_after_requests fails with the copies reset by the core reset
+       and with a toggle scheme.
    * - E2
      - With one place per request channel, test=axi_two_requests (a write and a read
        taken at edge 1 with ``bready`` low until edge 8) takes the second read at edge
@@ -790,7 +794,7 @@ have not been run on the ECO 3 sources.
      - serious
      - The two places per channel stay, on the pin's clock. Only the phase-sampling
        flop and the confirmation go.
-     - test=axi_two_requests, unchanged (to run)
+     - test=axi_two_requests, unchanged, on the RTL and the final netlist
    * - E3
      - The benches drive the pin a delta after ``clk``, so every path from ``clk`` to
        ``s_axi_aclk`` takes no cycle in RTL and zero-delay netlist simulation: a read
@@ -803,7 +807,9 @@ have not been run on the ECO 3 sources.
        drawn again. test=axi_same_step and test=axi_stopped_busy keep their stimulus
        and checks. Each bench change is listed with its reason, and no check is
        removed.
-     - every bench run on the changed benches, test=axi_phase redrawn (to run)
+     - every run of the design, review and unit benches on the changed benches.
+       test=axi_phase fails with the pin 100 ps after or before the edge
+       (``+inject=late``, ``+inject=early``).
    * - E4
      - The two trees share no clock path, so the derates on about 169 ps of tree at
        FF add about 17 ps: a crossing needs 8 + 50 + 17 ps of hold with matched
@@ -817,7 +823,9 @@ have not been run on the ECO 3 sources.
        capturing AXI4-Lite register from ``clk``), and the root delay is matched at
        SS and FF.
      - sign-off hold at FF of ``isq_eco3``, its crossing check with the clocks
-       declared related, its port budgets (to run)
+       declared related, its port budgets: pass in eco3_1 (hold +1.3 ps at FF in
+       ``func``); the ``shift`` hold of the AXI4-Lite inputs failed there and its
+       constraints were mended
    * - Z1
      - test=axi_same_step (T1) and test=axi_stopped_busy (U1) fail on the RTL that
        releases 1.2 to 1.4 share, so no product passes the whole sign-off run.
@@ -826,7 +834,8 @@ have not been run on the ECO 3 sources.
        keep the function of releases 1.1 to 1.4, and the pending rows of T1 and U1
        then name only them.
      - test=axi_same_step and test=axi_stopped_busy with their stimulus and checks
-       unchanged, on the ECO 3 RTL and netlist; test=low_stop_response (to run)
+       unchanged, pass on the ECO 3 RTL and netlist (eight of eight low stops give
+       one response); test=low_stop_response passes
    * - Z2
      - The derivative's hold at FF is +0.6 ps, with no room for more cells at some
        port registers.
@@ -850,7 +859,9 @@ have not been run on the ECO 3 sources.
      - The ECO's bench changes take in this bench: the wrapper connected as in
        release 1.5, the pin driven in the ``clk`` time step, and the shift check
        counting the pin's own edges. The change is listed with its reason.
-     - the control unit's bench on the ECO 3 sources (to run)
+     - the control unit's bench passes on the ECO 3 sources in the simulator and in
+       Verilator, and fails with the pin a delta after ``clk``. No make target runs
+       it.
    * - F2
      - The integration notes asked ``s_axi_aresetn`` to be held for 4 ``clk`` cycles.
        A chip that stops the pin low and resets the master with a 4-cycle pulse in
@@ -860,7 +871,7 @@ have not been run on the ECO 3 sources.
      - The integration notes ask for ``s_axi_aresetn`` low at two rising edges of the
        running pin, and say that a pulse inside a stop, high or low, is not seen.
      - none in the benches, which keep the pin running through every AXI4-Lite
-       reset; test=reset_after_requests (to run)
+       reset
    * - F3
      - The interface specification said only that an AXI4-Lite reset drops the
        transfer in flight. With ``s_axi_aresetn`` low at edge 1, a
@@ -870,8 +881,7 @@ have not been run on the ECO 3 sources.
      - low
      - None in the design: the start needs ``HOLD`` and an idle core, and the master
        is in reset. The interface specification now states it (Clocks and resets).
-     - test=reset_after_requests, with the reset at edges 1 and 2 after a ``START``
-       and a ``COUNTER_CLEAR`` (to run)
+     - none: no run resets the slave at edges 1 and 2 after such a write
    * - F4
      - In releases 1.1 to 1.4 the core's copy of the request level is reset with the
        core. A ``START`` written, the pin held high and a core reset in the stop: the
@@ -880,4 +890,55 @@ have not been run on the ECO 3 sources.
      - None for releases 1.1 to 1.4: ``HOLD`` is set and the core is empty after the
        reset, so the second run only delays ``uop_ready``. The interface
        specification states it. Release 1.5 keeps the copy through the reset.
-     - test=requests_once on release 1.5 (to run). Not run on releases 1.1 to 1.4.
+     - test=reset_after_requests on release 1.5 (a core reset inside a high stop
+       with the level still high): BIST does not run again. Not run on releases 1.1
+       to 1.4.
+
+Bench changes of ECO 3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every bench change of ECO 3 is in eco/eco3.patch. No check was removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Bench
+     - Change
+     - Reason
+   * - tb/isq_tb.sv, tb/netlist/isq_bist_tb.sv, tb/netlist/isq_reset_x_tb.sv,
+       tb/unit/isq_bist_march_tb.sv
+     - One process drives both clocks with blocking assignments in the same time
+       step, the pin first, in place of a nonblocking assignment to the pin at the
+       ``clk`` edge.
+     - E3: a pin set a delta after ``clk`` makes every crossing take no cycle in
+       simulation.
+   * - tb/isq_review_tb.sv, clock generator
+     - The running pin (``PIN_RUNNING``, formerly ``PIN_AFTER``) and the held pin are
+       set by the generator in the time step of the edge. The restart of the pin in
+       test=axi_stopped and test=axi_stopped_busy names the new mode; their stimulus
+       and checks are otherwise unchanged, as are those of test=axi_same_step.
+     - E3
+   * - tb/isq_review_tb.sv, every run
+     - A new check: every change of an AXI4-Lite output lies within 50 ps of a
+       ``clk`` rising edge.
+     - The pin's allowance in release 1.5; the outputs come from flops on the pin.
+   * - tb/isq_review_tb.sv, test=axi_phase
+     - The pin at the edge, then 10, 25 and 50 ps after and before it, in place of
+       20 to 600 ps after it; the failing case is the pin 100 ps after or before the
+       edge (``+inject=late``, ``+inject=early``).
+     - E3: the old offsets modelled the window of releases 1.1 to 1.4.
+   * - tb/isq_review_tb.sv, new runs
+     - test=reset_after_requests, test=requests_once, test=first_access and
+       test=low_stop_response, with their helpers and a record of the stall cycles.
+     - E1, and the resets, requests and stops of the ECO's review.
+   * - tb/unit/isq_control_tb.sv
+     - The clock wrapper's new ports; the pin driven in the ``clk`` time step, and
+       with ``clk`` in shift; the alignment check now asks that ``axi_clk`` rises in
+       the time step of exactly the ``clk`` edges where the pin rises, and a new
+       check that each crossing between counters on the two clocks takes one cycle.
+     - F1, E3
+   * - tb/netlist/isq_scan_shift_tb.sv, tb/netlist/isq_axi_master.svh,
+       tb/netlist/isq_signals.svh
+     - None. The scan bench already drives both pins with ``clk``.
+     - E3, read
