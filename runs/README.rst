@@ -319,6 +319,16 @@ figure. The record of each run, with its cause and fix, is the file of its name.
      - 0
      - pass; drop 12.8 / 13.0 mV
      - 8,833
+   * - eco3_1 (ECO 3 on the ECO 2 database, whole sign-off in the working tree)
+     - whole sign-off: slack failed (shift hold of the AXI4-Lite inputs timed against
+       ``clk``, constraints mended and passed in eco3_shift), record had no row yet;
+       router 0; review runs 17 of 17 on the netlist
+     - +94.9
+     - 0
+     - +1.3 at FF (func; shift after the mend)
+     - 0
+     - pass; router 0; drop 14.7 / 14.3 mV
+     - 9,064
 
 The drop of ir_1 fell from 33.5 to 21.2 mV with the second grid. With the changed
 limits, ir_2 measured the second grid at 17.3 mV and the third grid (g4) at 13.2 mV;

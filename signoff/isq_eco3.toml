@@ -94,3 +94,14 @@ plusargs = [
     "+test=axi_stopped", "+test=axi_two_requests", "+test=axi_same_step", "+test=axi_stopped_busy",
     "+test=reset_after_requests", "+test=requests_once", "+test=first_access", "+test=low_stop_response",
 ]
+
+# TARGETS
+# The cells of ECO 2's layout that the change does not replace keep their places and
+# sizes; new cells are legalized around them.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
