@@ -212,7 +212,9 @@ one ``clk`` period (1.111 ns) for setup and are checked for hold at the same edg
 
 In ``shift`` the tester clocks ``clk`` at 10 ns, and in release 1.5 ``s_axi_aclk`` too,
 on the same edge and with the same uncertainty between the two. Every input but the
-clocks and every output has 3.0 ns outside the block (30% of the period). ``scan_en``
+clocks and every output has 3.0 ns outside the block (30% of the period). In release
+1.5 the AXI4-Lite ports count it from the mean arrival of ``s_axi_aclk``, whose
+registers take and launch them, and every other port from that of ``clk``. ``scan_en``
 and ``test_mode`` are held at 1 there, and the reset pins keep their bound of one
 period and their cut hold check.
 
