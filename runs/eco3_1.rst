@@ -115,11 +115,23 @@ Crossing hold
 -------------
 
 With release 1.2's hold repair the routed layout read -40.5 ps of hold at FF on the
-crossings (``queue_limit`` to the credit flops, 8 + 50 ps of uncertainty and the
-derates of two trees). Two rounds of ``flow/eco3_hold.tcl`` put 11 delay cells on
-crossing nets at their launching registers (``queue_limit``, ``hold``,
-``start_request`` and ``clear_request`` among them) and one in front of an AXI4-Lite
-register, and the flow's extraction then read +4.8 ps of hold and +76.2 ps of setup.
+crossings, 8 + 50 ps of uncertainty and the derates of two trees with no common path.
+Two rounds of ``flow/eco3_hold.tcl`` (margin 3 ps) put 11 delay cells on crossing nets
+at their launching registers and one in front of an AXI4-Lite register, and the flow's
+extraction then read +4.8 ps of hold and +76.2 ps of setup:
+
+.. code-block:: text
+
+   round 1: u_control.u_registers.start_request$_DFF_P_, 43.5 ps short, takes HB4xp67_ASAP7_75t_R
+   round 1: u_control.u_registers.clear_request$_DFF_P_, 35.4 ps short, takes HB4xp67_ASAP7_75t_R
+   round 1: u_control.u_registers.queue_limit[9]$_DFFE_PP_, 11.3 ps short, takes HB2xp67_ASAP7_75t_R
+   round 1: 7 crossing nets delayed at their launching register, 1 of 1 other inputs padded
+   round 2: u_control.u_registers.start_request$_DFF_P_, 0.4 ps short, takes HB1xp67_ASAP7_75t_R
+   round 2: 4 crossing nets delayed at their launching register, 0 of 0 other inputs padded
+
+Eight ``queue_limit`` bits took one small delay cell each. ``hold`` needed none: its
+paths to the ``uop_ready`` flops are long enough. The crossings from ``clk`` into the
+read data needed none either, through the read multiplexer.
 The worst setup path is now a crossing from ``clk``: ``u_front.u_ring.live[0]`` to
 ``u_control.u_axi_slave.read_data[1]`` through the idle flag and the read
 multiplexer, which has one ``clk`` period less the 85 ps of uncertainty.
