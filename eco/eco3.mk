@@ -256,12 +256,13 @@ eco3-picture: $(ECO3_PICTURE) $(ECO3_ROUTED_PICTURE)
 # limit at the port registers, which the crossing hold budget of the plan allows for.
 ECO3_TREE_REPORT := $(ECO3_WORK)/tree_arrivals.rpt
 ECO3_SIGNOFF_DIR ?= $(BUILD)/signoff/isq_eco3
+ECO3_TREE_BOUND ?= 25
 
 eco3-tree-arrivals:
 	@mkdir -p $(ECO3_WORK)
 	REPORT_DB=$(ECO3_RESULTS)/6_final.odb REPORT_SDC=$(ECO3_SRC)/constraints/isq_func.sdc \
 	REPORT_SLOW_SPEF=$(ECO3_SIGNOFF_DIR)/parasitics/SS.spef REPORT_FAST_SPEF=$(ECO3_SIGNOFF_DIR)/parasitics/FF.spef \
-	REPORT_SLOW_LIBS='$(SLOW_LIBS)' REPORT_FAST_LIBS='$(FAST_LIBS)' REPORT_CLOCKS='clk s_axi_aclk' REPORT_BOUND=25 \
+	REPORT_SLOW_LIBS='$(SLOW_LIBS)' REPORT_FAST_LIBS='$(FAST_LIBS)' REPORT_CLOCKS='clk s_axi_aclk' REPORT_BOUND=$(ECO3_TREE_BOUND) \
 	REPORT_OUT=$(ECO3_TREE_REPORT) \
 	$(ROUTER_EXE) -exit -threads $(FLOW_CORES) flow/tree_arrivals.tcl > $(ECO3_WORK)/tree_arrivals.log 2>&1 \
 	    || { tail -n 20 $(ECO3_WORK)/tree_arrivals.log; exit 1; }

@@ -209,6 +209,10 @@ both pins driven (chain 15, the AXI4-Lite chain, now 189 flops), BIST on all 12
 macros, the four-state reset check, the virus figures and the cell counts (61,990
 cells, SLVT 2.7%), and all 17 review runs on the final netlist, test=axi_same_step and
 test=axi_stopped_busy included, with both also on the RTL (``make eco3-review``). The
+two trees' mean arrivals with the sign-off parasitics (``make eco3-tree-arrivals``)
+are 294.2 against 287.9 ps at SS and 150.7 against 157.3 ps at FF, +6.4 and -6.6 ps,
+within the bound of 25 ps; with ``ECO3_TREE_BOUND=5`` the check fails on both corners,
+as it should. The
 hand-off views were built and checked, the Liberty with both clock pins (``make
 eco3-views``). The first build of the views stopped on the inter-clock uncertainty,
 whose value the view script took for a clock name; the script now wraps only names.
