@@ -8,22 +8,79 @@ flat in ASAP7, with 12 SRAM macros (eight 1R1W payload macros and four single-po
 checkpoint macros), an AXI4-Lite register slave with memory BIST, and a 256-bit
 crossing bus that passes through it on its own flops.
 
-There are three products of the same function. Releases 1.2 and 1.3 share one slot
+Release 1.5 is the 900 MHz product. Releases 1.2 to 1.4 keep the function of release
+1.1, whose AXI4-Lite registers run on `clk` behind a gate that the `s_axi_aclk` pin
+enables; release 1.5 clocks them from the pin. Releases 1.2, 1.3 and 1.5 share one slot
 (outline, pins, pin order and bumps); release 1.4, the dense derivative, keeps release
 1.2's clocks, ports and pin order in a die 12% smaller.
 
 | Product | Core clock | Die (um) | Commit of its figures | Sign-off command | Signed off against every target |
 | --- | --- | --- | --- | --- | --- |
+| Release 1.5 (`isq_eco3`), the AXI4-Lite domain on its own clock pin | 900 MHz (1.111 ns) | 166.86 x 111.24 | layout of 37af900 (run eco3_1) | whole run eco3_1 failed only on `shift` hold, since mended (eco3_shift passes); the clean-checkout run is in progress | not yet |
 | Release 1.2 (`isq_eco2`) | 900 MHz (1.111 ns) | 166.86 x 111.24 | a4030a0 | SIGNOFF PASS (signoff_6, release_3) | no: review runs T1 and U1 miss |
 | Release 1.3, the 1.0 GHz grade (`isq_1g`) | 1.0 GHz (1.000 ns) | 166.86 x 111.24 | aaf1b76 (layout and sign-off of 02fb901) | SIGNOFF PASS (signoff_7, release_4) | no: review runs T1 and U1 miss |
 | Release 1.4, the dense derivative (`isq_dense`) | 900 MHz (1.111 ns) | 166.86 x 97.74 | e39ccc1 (layout and sign-off of 179b8f1) | SIGNOFF PASS (signoff_8, release_5) | no: review runs T1 and U1 miss |
 
-![Routed layout of the dense derivative](runs/routed_dense.png)
+![Routed layout of release 1.5](runs/routed_eco3.png)
 
-The routed dense derivative: checkpoint SRAMs in the west column, the crossing-bus
-channel left of centre, the wakeup array in the middle and the payload SRAMs in two
-columns near the east edge, one pair in each quarter of the height. The grade's layout
-is in runs/routed_1g.png and release 1.2's in runs/routed_eco1.png.
+The routed release 1.5: checkpoint SRAMs in the west column, the crossing-bus channel
+left of centre, the wakeup array in the middle with the AXI4-Lite slave north of it,
+and the payload SRAMs in two columns near the east edge. ECO 3's cells are marked in
+runs/eco3.png. The derivative's layout is in runs/routed_dense.png and the grade's in
+runs/routed_1g.png.
+
+## Release 1.5: the AXI4-Lite domain on its own clock pin
+
+Release 1.5 is release 1.2 with ECO 3, a functional ECO on its filled database, and is
+the 900 MHz product. In releases 1.1 to 1.4 the AXI4-Lite registers run on `clk`
+behind a clock gate that the `s_axi_aclk` pin's level enables, which misses two review
+runs: test=axi_same_step (T1), where the pin and `clk` change in one time step, and
+test=axi_stopped_busy (U1), a low stop of the pin with a response waiting. In release
+1.5 the slave, its register file and the synchronizer of `s_axi_aresetn` are clocked
+by the pin, through a root of nine buffers from the pin to the old gate's place, whose
+delay matches the mean arrival of `clk` at the core registers. The pin may stop high
+or low at any time and start again in either phase of `clk`. Every path between the
+two clocks is a timed synchronous path, with 50 ps of pin-to-pin skew in the
+uncertainty and no exception between them, and the crossings' hold is repaired at the
+launching registers (doc/plan.rst, AXI4-Lite clock in release 1.5; doc/interface.rst;
+doc/integration.rst; runs/eco3_1.rst). The change is eco/eco3.patch, applied after
+ECO 1's to a copy of the frozen sources, and `make eco3` on ECO 2's filled database.
+Everything else keeps release 1.2's placement and wires, and the supply wires and vias
+on every layer equal ECO 2's. Releases 1.0 to 1.4 are unchanged, and `make` rebuilds
+them. Its figures come from run eco3_1 on the layout that commit 37af900 builds, which a clean checkout rebuilds byte for byte.
+
+**Release 1.5 is not yet signed off.** Its first whole sign-off run (eco3_1,
+runs/eco3_1.rst) passed every check but two: the record, which had no row for it yet,
+and hold in `shift`, where the constraints timed the AXI4-Lite inputs against `clk`.
+The patch's shift constraints now time them against `s_axi_aclk`, and the timing
+groups on the same layout then passed (eco3_shift). A `make signoff` of the six
+configurations from a clean checkout (signoff_9) and the release run of `isq_eco3`
+are the remaining steps. Every run of the review bench passes on release 1.5's RTL and
+final netlist, test=axi_same_step and test=axi_stopped_busy included, and our own
+checks pass on its netlist and layout. Power and drop rest on typical-only SRAM views and are estimates.
+
+| Target | Limit | Result | Run |
+| --- | --- | --- | --- |
+| Core clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty; 85 ps between `clk` and `s_axi_aclk` | setup +94.9 ps (func, SS), TNS 0, worst on a crossing from `clk` into the read data; shift +5,977 ps | eco3_1, eco3_shift |
+| Hold | SS and FF, 8 ps uncertainty, 58 ps between the two clocks, both modes | func +16.5 ps (SS), +1.3 ps (FF, `queue_limit[4]` to a payload SRAM's write enable); shift the same after the mend | eco3_1, eco3_shift |
+| Clocks | `s_axi_aclk` a clock on its pin, 2.222 ns, rising with `clk`; related, with no exception between them | crossings, exceptions, constrained and sdc pass, the two clocks declared related | eco3_1 |
+| Mean arrival, `s_axi_aclk` at its registers against `clk` at its own | within 25 ps at SS and FF (the block's skew limit at port registers) | 294.2 against 287.9 ps at SS, 150.7 against 157.3 ps at FF | eco3_1 (clocks); make eco3-tree-arrivals |
+| Port budgets | release 1.2's; AXI4-Lite 35% of 2.222 ns from `s_axi_aclk`'s mean arrival | sdc, constrained and slack pass; port skew 5.2 ps (`s_axi_aclk`) and 7.2 ps (`clk`) at SS | eco3_1 |
+| Review runs | every run of the review bench on the RTL and the final netlist | 17 of 17 pass on the final netlist, and all pass in the sign-off bench; test=axi_same_step and test=axi_stopped_busy (eight of eight low stops give one response) on the RTL too | make eco3-review, eco3_1 (bench) |
+| Static IR drop at the virus power | 15.2 mV a rail (19 mV at 1.25 times) | 14.7 mV VDD, 14.3 mV VSS; 18.4 and 17.9 mV at 1.25 times | eco3_1; scripts/ir_margin.py |
+| Power on the virus | estimate | 79.6 mW at TT | eco3_1 |
+| Outline, pins, pin order | release 1.2's | equal (frozen: ports, pins, pin order, outline) | eco3_1 |
+| Supply wires and vias | equal to ECO 2's on every layer | 0 differences on M1 to M9 | make eco3-supply-check |
+| Placement of the rest | release 1.2's | 1,012 cells added, 892 removed, 0 moved, 0 resized; 2,727 nets routed again | eco3_1 (frozen figures) |
+| Router's DRC over the whole die | no violation | 0 | make eco3-router-drc |
+| DRC, LVS, routing | no violation beyond a stock block's | pass | eco3_1 |
+| Equivalence of the final netlist with the patched RTL | proved, both clocks | equivalent | make eco3-equivalence |
+| Issue rate, latency, dependent gap | 3.95 a cycle, 7 cycles, 1 cycle | 4.00, 6, 1 | eco3_1 (bench) |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass | eco3_1 |
+| SLVT share, instances | under 32% of cells; about 56,000 placed | 2.7% (LVT 6.2%, RVT 91.1%); 61,990 cells in the final layout, taps, fill and decap aside | scripts/cell_counts.py in make eco3-own-checks |
+| Scan shift at 100 MHz with both pins driven, BIST, four-state reset, virus figures at 1.111 ns | pass | pass on all 16 chains (the AXI4-Lite chain of 189 flops on `s_axi_aclk`), all 12 macros, the netlist; 4.00 issues a cycle on the virus | make eco3-own-checks |
+| Hand-off views | GDS, LEF, Liberty at slow and fast with both clock pins, netlist, SPEF, SDC for each mode | built and checked (build/eco3/handoff/) | make eco3-views |
+
 
 ## Release 1.4: the dense derivative
 
@@ -205,6 +262,21 @@ runs/release_1.rst.
 
 ## Status
 
+Closed with release 1.5:
+
+- T1 and U1 for the 900 MHz product: test=axi_same_step and test=axi_stopped_busy
+  pass on release 1.5's RTL and final netlist with their stimulus and checks
+  unchanged, beside every other run of the review bench and the four new runs of the
+  ECO's review (each reset alone after requests, requests acting once across stops,
+  the first access after each reset, low stops with a response waiting). The pin may
+  stop high or low at any time (doc/integration.rst).
+- ECO 3's plan review (E1 to E4) and its own review (F1 to F4), with the runs that
+  cover them (doc/design_review.rst); Z1 for release 1.5, Z3 (the tests of two build
+  scripts removed).
+- The crossings between `clk` and `s_axi_aclk`: timed synchronous paths with the
+  clocks related and no exception, hold repaired at the launching registers, and the
+  root matched to `clk`'s mean arrival at SS and FF (runs/eco3_1.rst).
+
 Closed with release 1.4:
 
 - The dense derivative: SIGNOFF PASS for `isq_dense` with release 1.2's locked limits
@@ -251,17 +323,28 @@ Closed with release 1.1:
 
 Open:
 
-- T1: with the pin and `clk` changing in one simulation time step, the pin races
-  with the edge at the AXI4-Lite clock gate's latch, and test=axi_same_step fails.
-  The pin's window after its `clk` edge (0 to 0.389 ns at 900 MHz, 0 to 0.350 ns in
-  the grade) is checked by the sign-off timing. It stands in signoff/pending.
-- U1: a low stop of the pin with a response waiting and its ready high cannot be
-  handled, since the block cannot tell a stopped pin from a rising edge before the
-  edge. The integration notes forbid it, test=axi_stopped_busy shows it, and it stands
-  in signoff/pending.
-- `make eco2-review`, `make 1g-review` and `make dense-review` fail on these two runs,
-  so `make signoff` ends with an error. The grade's and the derivative's RTL is
-  release 1.2's, so they miss them alike.
+- Release 1.5's whole sign-off from a clean checkout (`make signoff`, six
+  configurations) and its release run: its first whole run in the working tree
+  (eco3_1) failed on `shift` hold of the AXI4-Lite inputs, which the mended
+  constraints pass on the same layout (eco3_shift).
+- T1 and U1 on releases 1.2 to 1.4, which keep the AXI4-Lite clock gate: with the
+  pin and `clk` changing in one simulation time step, the pin races with the edge at
+  the gate's latch, and test=axi_same_step fails; a low stop of the pin with a
+  response waiting is lost, and test=axi_stopped_busy fails. Both stand in
+  signoff/pending for those three products. `make eco2-review`, `make 1g-review` and
+  `make dense-review` fail on them, so `make signoff` ends with an error. The grade
+  and the derivative take ECO 3's function only in a later change.
+- Release 1.5's hold at FF is +1.3 ps, on a crossing from `queue_limit[4]` to a
+  payload SRAM's write enable, with the 58 ps of inter-clock uncertainty in; a later
+  ECO has little to spare there.
+- The ECO takes the AXI4-Lite reset's test-mode choice in the release's AO32 form,
+  because synthesis of the patched RTL builds it as an OA222 with a redundant
+  consensus term that the sign-off crossing check follows (scripts/eco_consensus.py,
+  runs/eco3_1.rst). A later synthesis of the patched RTL alone would meet that check
+  again.
+- The new review run test=reset_after_requests cannot show a spurious counter clear
+  right at the end of a core reset, since the counters are 0 then; no run resets the
+  slave at the first two edges after a `START` or `COUNTER_CLEAR` write (F3).
 - Release 1.2's drop margin is thin: 14.7 mV against 15.2 on VDD, and 18.4 mV
   against 19 at 1.25 times the power. The grade's is 0.9 mV on VSS (14.3 mV), in the
   short rows between the two northern payload pairs. The derivative's is 2.2 mV
@@ -297,7 +380,8 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, coverage and mutation checks on
 release 1.0 and on the patched sources of ECO 1, the lock and design checks of ECO
 2's configuration, the lock, design and bench checks of the grade's configuration at
-1.000 ns and of the dense derivative's, the model and script tests, synthesis and the flow through placement,
+1.000 ns, of the dense derivative's and of ECO 3's, the model and script tests,
+synthesis and the flow through placement,
 the equivalence check of the placed netlist, our own netlist checks on it, the early
 sign-off run on the placed layout, and the floorplan and scan target check.
 
@@ -311,9 +395,14 @@ each corner, an SDC for each mode and the routed database), proves the ECO 2 net
 equivalent to the patched RTL. It lays out the 1.0 GHz grade from its own patched
 copy of the sources (`make 1g`: grade/1g.mk, flow/config_1g.mk) and the dense
 derivative from its own (`make dense`: dense/dense.mk, flow/config_dense.mk), proves
-their final netlists equivalent to that RTL, and runs the whole sign-off of the five
-configurations (signoff/isq.toml, signoff/isq_eco1.toml, signoff/isq_eco2.toml,
-signoff/isq_1g.toml and signoff/isq_dense.toml). Last come the router's own DRC check
+their final netlists equivalent to that RTL, applies ECO 3 to the filled ECO 2
+database (`make eco3-synth`, `make eco3`: eco/eco3.mk) with its views and
+equivalence, and runs the whole sign-off of the six configurations
+(signoff/isq.toml, signoff/isq_eco1.toml, signoff/isq_eco2.toml, signoff/isq_1g.toml,
+signoff/isq_dense.toml and signoff/isq_eco3.toml). ECO 3 then gets the router's own
+check, the comparison of its supply shapes with ECO 2's on every layer, our own
+checks, the two trees' mean arrivals (`make eco3-tree-arrivals`), the IR margin and
+every review run on its netlist (`make eco3-review`). Last come the router's own DRC check
 of the ECO 2, grade and derivative databases, the comparison of ECO 2's supply shapes
 up to M7 with ECO 1's and its altered copy, the feed points of the grade (release
 1.2's) and of the derivative (its own), the derivative's floorplan check, and our own
@@ -322,7 +411,8 @@ four-state reset check, the cell counts, the power-virus figures, the IR margin 
 the review runs. The hand-off views of release 1.2 go to build/handoff/, those of the
 grade (`make 1g-views`) to build/1g/handoff/ and those of the derivative (`make
 dense-views`) to build/dense/handoff/.
-Other targets: `make 1g-place`, `make 1g-global-route`, `make 1g-flow
+Other targets: `make eco3-cones`, `make eco3-function`, `make eco3-clock`, `make
+eco3-hold`, `make eco3-picture`, `make 1g-place`, `make 1g-global-route`, `make 1g-flow
 FLOW_TARGET=NAME`, `make 1g-pictures`, `make dense-place`, `make dense-global-route`,
 `make dense-flow FLOW_TARGET=NAME`, `make dense-pictures`, `make dense-bumps`,
 `make synth`, `make place`, `make final`, `make views`, `make check-views`, `make
@@ -336,7 +426,8 @@ The project needs:
 
 - the `signoff` command, which is the project's sign-off (configurations in
   signoff/isq.toml, signoff/isq_eco1.toml, signoff/isq_eco2.toml,
-  signoff/isq_1g.toml and signoff/isq_dense.toml, locked limits in
+  signoff/isq_1g.toml, signoff/isq_dense.toml and signoff/isq_eco3.toml, locked
+  limits in
   signoff/isq.limits.toml, signoff/isq_1g.limits.toml and
   signoff/isq_dense.limits.toml);
 - the synthesis tool, the router, the simulator and the equivalence checker listed
@@ -350,7 +441,7 @@ The project needs:
 | Folder | Content |
 | --- | --- |
 | rtl/ | SystemVerilog RTL of release 1.0, one module a file |
-| eco/ | ECO 1: the patch of the RTL, testbenches, cases and constraints, and its make rules; the make rules of ECO 2 |
+| eco/ | ECO 1 and ECO 3: the patches of the RTL, testbenches, cases and constraints, and their make rules; the make rules of ECO 2 |
 | grade/ | make rules of the 1.0 GHz grade |
 | dense/ | make rules of the dense derivative |
 | sim/ | our own models of the two SRAM macros |
