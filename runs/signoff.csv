@@ -94,3 +94,22 @@ isq_eco2,setup_slack_ns,0.114134
 isq_eco2,synth_cells,50919
 isq_eco2,timed_endpoints,42020
 isq_eco2,wire_length_um,502172
+isq_eco3,bench_dependent_issue_gap,1
+isq_eco3,bench_issue_rate,4
+isq_eco3,bench_mean_in_flight_per_queue,12.25
+isq_eco3,bench_steady_from_ns,236.9
+isq_eco3,bench_steady_to_ns,3626.2
+isq_eco3,bench_uop_to_issue_cycles,6
+isq_eco3,cell_area_um2,9064.33
+isq_eco3,core_area_um2,17847.7
+isq_eco3,die_area_um2,18561.5
+isq_eco3,excepted_endpoints,5652
+isq_eco3,exceptions,8
+isq_eco3,hold_slack_ns,0.001261
+isq_eco3,max_delays_ns,11.111
+isq_eco3,period_ns,1.111
+isq_eco3,power_mw,79.6393
+isq_eco3,setup_slack_ns,0.094875
+isq_eco3,synth_cells,50794
+isq_eco3,timed_endpoints,42003
+isq_eco3,wire_length_um,502264
