@@ -329,6 +329,16 @@ figure. The record of each run, with its cause and fix, is the file of its name.
      - 0
      - pass; router 0; drop 14.7 / 14.3 mV
      - 9,064
+   * - signoff_9 (whole sign-off, releases 1.0 to 1.5, commit 10d8868)
+     - whole sign-off: isq, isq_eco1, isq_eco2, isq_1g, isq_dense and isq_eco3 PASS; router 0
+       on ECO 2, the grade, the derivative and ECO 3; review runs T1 and U1 miss on releases
+       1.2 to 1.4 and pass on release 1.5
+     - +94.9 (release 1.5)
+     - 0
+     - +1.3 at FF (release 1.5, both modes)
+     - 0
+     - pass; router 0; drop 14.7 / 14.3 mV (release 1.5)
+     - 9,064
 
 The drop of ir_1 fell from 33.5 to 21.2 mV with the second grid. With the changed
 limits, ir_2 measured the second grid at 17.3 mV and the third grid (g4) at 13.2 mV;
