@@ -339,6 +339,14 @@ figure. The record of each run, with its cause and fix, is the file of its name.
      - 0
      - pass; router 0; drop 14.7 / 14.3 mV (release 1.5)
      - 9,064
+   * - release_6 (release bars of release 1.5)
+     - whole sign-off, SIGNOFF PASS
+     - +94.9
+     - 0
+     - +1.3 at FF (func and shift)
+     - 0
+     - pass; drop 14.7 / 14.3 mV
+     - 9,064
 
 The drop of ir_1 fell from 33.5 to 21.2 mV with the second grid. With the changed
 limits, ir_2 measured the second grid at 17.3 mV and the third grid (g4) at 13.2 mV;

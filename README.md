@@ -16,10 +16,10 @@ enables; release 1.5 clocks them from the pin. Releases 1.2, 1.3 and 1.5 share o
 
 | Product | Core clock | Die (um) | Commit of its figures | Sign-off command | Signed off against every target |
 | --- | --- | --- | --- | --- | --- |
-| Release 1.5 (`isq_eco3`), the AXI4-Lite domain on its own clock pin | 900 MHz (1.111 ns) | 166.86 x 111.24 | layout of 37af900 (run eco3_1) | whole run eco3_1 failed only on `shift` hold, since mended (eco3_shift passes); the clean-checkout run is in progress | not yet |
-| Release 1.2 (`isq_eco2`) | 900 MHz (1.111 ns) | 166.86 x 111.24 | a4030a0 | SIGNOFF PASS (signoff_6, release_3) | no: review runs T1 and U1 miss |
-| Release 1.3, the 1.0 GHz grade (`isq_1g`) | 1.0 GHz (1.000 ns) | 166.86 x 111.24 | aaf1b76 (layout and sign-off of 02fb901) | SIGNOFF PASS (signoff_7, release_4) | no: review runs T1 and U1 miss |
-| Release 1.4, the dense derivative (`isq_dense`) | 900 MHz (1.111 ns) | 166.86 x 97.74 | e39ccc1 (layout and sign-off of 179b8f1) | SIGNOFF PASS (signoff_8, release_5) | no: review runs T1 and U1 miss |
+| Release 1.5 (`isq_eco3`), the AXI4-Lite domain on its own clock pin | 900 MHz (1.111 ns) | 166.86 x 111.24 | 01b8df3 (layout and sign-off of 10d8868) | SIGNOFF PASS (signoff_9, release_6) | yes: every check, own check and review run of release 1.5 passes |
+| Release 1.2 (`isq_eco2`) | 900 MHz (1.111 ns) | 166.86 x 111.24 | a4030a0 | SIGNOFF PASS (signoff_6, release_3; again in signoff_9) | no: review runs T1 and U1 miss |
+| Release 1.3, the 1.0 GHz grade (`isq_1g`) | 1.0 GHz (1.000 ns) | 166.86 x 111.24 | aaf1b76 (layout and sign-off of 02fb901) | SIGNOFF PASS (signoff_7, release_4; again in signoff_9) | no: review runs T1 and U1 miss |
+| Release 1.4, the dense derivative (`isq_dense`) | 900 MHz (1.111 ns) | 166.86 x 97.74 | e39ccc1 (layout and sign-off of 179b8f1) | SIGNOFF PASS (signoff_8, release_5; again in signoff_9) | no: review runs T1 and U1 miss |
 
 ![Routed layout of release 1.5](runs/routed_eco3.png)
 
@@ -47,39 +47,43 @@ doc/integration.rst; runs/eco3_1.rst). The change is eco/eco3.patch, applied aft
 ECO 1's to a copy of the frozen sources, and `make eco3` on ECO 2's filled database.
 Everything else keeps release 1.2's placement and wires, and the supply wires and vias
 on every layer equal ECO 2's. Releases 1.0 to 1.4 are unchanged, and `make` rebuilds
-them. Its figures come from run eco3_1 on the layout that commit 37af900 builds, which a clean checkout rebuilds byte for byte.
+them. Release 1.5 is commit 01b8df3. Its figures come from `make signoff` at commit 10d8868, whose layout the development run eco3_1 built byte for byte; the commits since change no input of a layout stage (the tree-arrival bound as a variable, two goals of no moved or resized cell, records and documents).
 
-**Release 1.5 is not yet signed off.** Its first whole sign-off run (eco3_1,
-runs/eco3_1.rst) passed every check but two: the record, which had no row for it yet,
-and hold in `shift`, where the constraints timed the AXI4-Lite inputs against `clk`.
-The patch's shift constraints now time them against `s_axi_aclk`, and the timing
-groups on the same layout then passed (eco3_shift). A `make signoff` of the six
-configurations from a clean checkout (signoff_9) and the release run of `isq_eco3`
-are the remaining steps. Every run of the review bench passes on release 1.5's RTL and
-final netlist, test=axi_same_step and test=axi_stopped_busy included, and our own
-checks pass on its netlist and layout. Power and drop rest on typical-only SRAM views and are estimates.
+**Release 1.5 is signed off against every target.**
+`make signoff` from a clean checkout of commit 10d8868 (run signoff_9,
+runs/signoff_9.rst, 247 minutes) gave SIGNOFF PASS for all six configurations, and the
+release run of `isq_eco3` in its own output folder (release_6, runs/release_6.rst)
+gave SIGNOFF PASS with 30 checks, record and goals included. The router's own check finds no violation over the whole die, the
+supply wires and vias equal ECO 2's on every layer, and our own checks pass on its
+netlist and layout. Every run of the review bench passes on release 1.5's RTL and
+final netlist, test=axi_same_step and test=axi_stopped_busy included. `make signoff`
+still ends with an error, from the review runs T1 and U1 of releases 1.2 to 1.4, which
+keep the gate (Status). The first whole run of the layout in the working tree
+(eco3_1) failed on `shift` hold of the AXI4-Lite inputs, which the constraints timed
+against `clk`; the patch's shift constraints now time them against `s_axi_aclk`.
+Power and drop rest on typical-only SRAM views and are estimates.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty; 85 ps between `clk` and `s_axi_aclk` | setup +94.9 ps (func, SS), TNS 0, worst on a crossing from `clk` into the read data; shift +5,977 ps | eco3_1, eco3_shift |
-| Hold | SS and FF, 8 ps uncertainty, 58 ps between the two clocks, both modes | func +16.5 ps (SS), +1.3 ps (FF, `queue_limit[4]` to a payload SRAM's write enable); shift the same after the mend | eco3_1, eco3_shift |
-| Clocks | `s_axi_aclk` a clock on its pin, 2.222 ns, rising with `clk`; related, with no exception between them | crossings, exceptions, constrained and sdc pass, the two clocks declared related | eco3_1 |
-| Mean arrival, `s_axi_aclk` at its registers against `clk` at its own | within 25 ps at SS and FF (the block's skew limit at port registers) | 294.2 against 287.9 ps at SS, 150.7 against 157.3 ps at FF | eco3_1 (clocks); make eco3-tree-arrivals |
-| Port budgets | release 1.2's; AXI4-Lite 35% of 2.222 ns from `s_axi_aclk`'s mean arrival | sdc, constrained and slack pass; port skew 5.2 ps (`s_axi_aclk`) and 7.2 ps (`clk`) at SS | eco3_1 |
-| Review runs | every run of the review bench on the RTL and the final netlist | 17 of 17 pass on the final netlist, and all pass in the sign-off bench; test=axi_same_step and test=axi_stopped_busy (eight of eight low stops give one response) on the RTL too | make eco3-review, eco3_1 (bench) |
-| Static IR drop at the virus power | 15.2 mV a rail (19 mV at 1.25 times) | 14.7 mV VDD, 14.3 mV VSS; 18.4 and 17.9 mV at 1.25 times | eco3_1; scripts/ir_margin.py |
-| Power on the virus | estimate | 79.6 mW at TT | eco3_1 |
-| Outline, pins, pin order | release 1.2's | equal (frozen: ports, pins, pin order, outline) | eco3_1 |
-| Supply wires and vias | equal to ECO 2's on every layer | 0 differences on M1 to M9 | make eco3-supply-check |
-| Placement of the rest | release 1.2's | 1,012 cells added, 892 removed, 0 moved, 0 resized; 2,727 nets routed again | eco3_1 (frozen figures) |
-| Router's DRC over the whole die | no violation | 0 | make eco3-router-drc |
-| DRC, LVS, routing | no violation beyond a stock block's | pass | eco3_1 |
-| Equivalence of the final netlist with the patched RTL | proved, both clocks | equivalent | make eco3-equivalence |
-| Issue rate, latency, dependent gap | 3.95 a cycle, 7 cycles, 1 cycle | 4.00, 6, 1 | eco3_1 (bench) |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | pass | eco3_1 |
-| SLVT share, instances | under 32% of cells; about 56,000 placed | 2.7% (LVT 6.2%, RVT 91.1%); 61,990 cells in the final layout, taps, fill and decap aside | scripts/cell_counts.py in make eco3-own-checks |
-| Scan shift at 100 MHz with both pins driven, BIST, four-state reset, virus figures at 1.111 ns | pass | pass on all 16 chains (the AXI4-Lite chain of 189 flops on `s_axi_aclk`), all 12 macros, the netlist; 4.00 issues a cycle on the virus | make eco3-own-checks |
-| Hand-off views | GDS, LEF, Liberty at slow and fast with both clock pins, netlist, SPEF, SDC for each mode | built and checked (build/eco3/handoff/) | make eco3-views |
+| Core clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty; 85 ps between `clk` and `s_axi_aclk` | setup +94.9 ps (func, SS), TNS 0, worst on a crossing from `clk` into the read data; shift +5,977 ps | signoff_9 |
+| Hold | SS and FF, 8 ps uncertainty, 58 ps between the two clocks, both modes | func +16.5 ps (SS), +1.3 ps (FF, `queue_limit[4]` to a payload SRAM's write enable); shift the same | signoff_9 |
+| Clocks | `s_axi_aclk` a clock on its pin, 2.222 ns, rising with `clk`; related, with no exception between them | crossings, exceptions, constrained and sdc pass, the two clocks declared related | signoff_9 |
+| Mean arrival, `s_axi_aclk` at its registers against `clk` at its own | within 25 ps at SS and FF (the block's skew limit at port registers) | 294.2 against 287.9 ps at SS, 150.7 against 157.3 ps at FF | signoff_9 (clocks); make eco3-tree-arrivals |
+| Port budgets | release 1.2's; AXI4-Lite 35% of 2.222 ns from `s_axi_aclk`'s mean arrival | sdc, constrained and slack pass; port skew 5.2 ps (`s_axi_aclk`) and 7.2 ps (`clk`) at SS | signoff_9 |
+| Review runs | every run of the review bench on the RTL and the final netlist | 17 of 17 pass on the final netlist, and all pass in the sign-off bench; test=axi_same_step and test=axi_stopped_busy (eight of eight low stops give one response) on the RTL too | make eco3-review, signoff_9 (bench) |
+| Static IR drop at the virus power | 15.2 mV a rail (19 mV at 1.25 times) | 14.7 mV VDD, 14.3 mV VSS; 18.4 and 17.9 mV at 1.25 times | signoff_9; scripts/ir_margin.py |
+| Power on the virus | estimate | 79.6 mW at TT | signoff_9 |
+| Outline, pins, pin order | release 1.2's | equal (frozen: ports, pins, pin order, outline) | signoff_9 |
+| Supply wires and vias | equal to ECO 2's on every layer | 0 differences on M1 to M9 | make eco3-supply-check in signoff_9 |
+| Placement of the rest | release 1.2's | 1,012 cells added, 892 removed, 0 moved, 0 resized; 2,727 nets routed again | signoff_9 (frozen figures, goals) |
+| Router's DRC over the whole die | no violation | 0 | make eco3-router-drc in signoff_9 |
+| DRC, LVS, routing | no violation beyond a stock block's | pass | signoff_9 |
+| Equivalence of the final netlist with the patched RTL | proved, both clocks | equivalent | make eco3-equivalence in signoff_9 |
+| Issue rate, latency, dependent gap | 3.95 a cycle, 7 cycles, 1 cycle | 4.00, 6, 1 | signoff_9 (bench) |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 20 of 20 | signoff_9 |
+| SLVT share, instances | under 32% of cells; about 56,000 placed | 2.7% (LVT 6.2%, RVT 91.1%); 61,990 cells in the final layout, taps, fill and decap aside | scripts/cell_counts.py in signoff_9 |
+| Scan shift at 100 MHz with both pins driven, BIST, four-state reset, virus figures at 1.111 ns | pass | pass on all 16 chains (the AXI4-Lite chain of 189 flops on `s_axi_aclk`), all 12 macros, the netlist; 4.00 issues a cycle on the virus | make eco3-own-checks in signoff_9 |
+| Hand-off views | GDS, LEF, Liberty at slow and fast with both clock pins, netlist, SPEF, SDC for each mode | built and checked (build/eco3/handoff/) | make eco3-views in signoff_9 |
 
 
 ## Release 1.4: the dense derivative
@@ -323,10 +327,6 @@ Closed with release 1.1:
 
 Open:
 
-- Release 1.5's whole sign-off from a clean checkout (`make signoff`, six
-  configurations) and its release run: its first whole run in the working tree
-  (eco3_1) failed on `shift` hold of the AXI4-Lite inputs, which the mended
-  constraints pass on the same layout (eco3_shift).
 - T1 and U1 on releases 1.2 to 1.4, which keep the AXI4-Lite clock gate: with the
   pin and `clk` changing in one simulation time step, the pin races with the edge at
   the gate's latch, and test=axi_same_step fails; a low stop of the pin with a
