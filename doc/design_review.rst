@@ -761,8 +761,8 @@ either phase, a BIST start and a counter clear at both phases and across high an
 stops, each reset alone in mid-traffic, scan shift, and the setup and hold of every
 crossing at SS and FF. Each finding of the plan review (E1 to E4) and of the release
 1.4 records (Z1 to Z3) is listed with how ECO 3 addresses it. The runs named below
-passed on the ECO 3 sources and on the final netlist of run eco3_1 (runs/eco3_1.rst),
-and each new run was seen to fail on a changed copy of the RTL or bench, as listed
+passed on the ECO 3 sources and on the final netlist in runs eco3_1 and signoff_9
+(runs/eco3_1.rst, runs/signoff_9.rst), and each new run was seen to fail on a changed copy of the RTL or bench, as listed
 there.
 
 .. list-table::
@@ -823,9 +823,9 @@ there.
        capturing AXI4-Lite register from ``clk``), and the root delay is matched at
        SS and FF.
      - sign-off hold at FF of ``isq_eco3``, its crossing check with the clocks
-       declared related, its port budgets: pass in eco3_1 (hold +1.3 ps at FF in
-       ``func``); the ``shift`` hold of the AXI4-Lite inputs failed there and its
-       constraints were mended
+       declared related, its port budgets: pass in signoff_9 and release_6 (hold
+       +1.3 ps at FF in both modes). In eco3_1 the ``shift`` hold of the AXI4-Lite
+       inputs failed, and its constraints were mended.
    * - Z1
      - test=axi_same_step (T1) and test=axi_stopped_busy (U1) fail on the RTL that
        releases 1.2 to 1.4 share, so no product passes the whole sign-off run.
