@@ -300,14 +300,16 @@ Load returns
   its tag comes back on a load-return port.
 - A consumer waiting on a tag that returns in cycle *L* can leave in cycle *L* + 4.
 - A squashed load never returns its tag after the recovery cycle.
+- The core never returns a load's tag after that tag has been retired.
 
 Branches and recovery
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each branch names its checkpoint in ``issue_data`` (bits 17:13), and the core uses
 that number in a release or a recovery. Releases may come in any order. No release or
-recovery may name a branch that an earlier recovery squashed. One naming a
-checkpoint that is not live is ignored.
+recovery names a branch's checkpoint number from the cycle after the branch is taken
+until the cycle after it leaves on ``issue_valid``, and none names a branch that an
+earlier recovery squashed. One naming a checkpoint that is not live is ignored.
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,8 @@ The block ``isq`` renames four decoded uops a cycle, flags included, keeps them 
 four wakeup queues of ``ENTRIES`` entries (8 in this build), and issues the oldest
 ready uop of each queue on its own issue port. This note gives what is seen at the
 ports and registers, cycle by cycle, fully enough to verify the block from. Every
-port is registered at its edge and every output comes from a flop.
+port is registered at its edge and every output comes from a flop, except for the
+AXI4-Lite reset's hold on the slave's outputs (Clocks and resets).
 
 Clocks and resets
 -----------------
@@ -179,7 +180,10 @@ Ports
      - south
      - Test mode. The synchronized resets are bypassed by ``rst_n`` and
        ``s_axi_aresetn`` so that the tester controls them. Each reset pin then
-       acts at the next edge of its clock, without the two synchronizer stages.
+       acts on the registers at the next edge of its clock, without the two
+       synchronizer stages. While ``s_axi_aresetn`` is low, ``s_axi_awready``,
+       ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
+       are low at once.
    * - ``scan_in``
      - 16
      - in
@@ -466,10 +470,13 @@ Queue credits and limits
 Queue *q* holds at most ``QLIMITq`` valid entries (``ENTRIES`` after reset), and has
 a dispatch buffer of four uops. Rename gives a uop to queue *q* only while the uops
 held for it in rename, its buffer and the queue number fewer than ``QLIMITq`` + 4.
-An entry freed by select is written again in the next cycle from the buffer. A
+A queue takes at most one uop a cycle, the head of its dispatch buffer or else the
+uop in dispatch. An entry freed by select is written again in the next cycle from
+the buffer, except in *R* + 1 of a taken recovery, when no queue takes an entry. A
 limit may be lowered below the number of entries in use. No entry is removed then,
 and no new entry is written into the queue until it holds fewer valid entries than
-the new limit.
+the new limit. A write of ``QLIMITq`` limits the queue's writes from cycle *t*, in
+which ``s_axi_bvalid`` rises for the write, and rename from *t* + 1.
 
 Branches and checkpoints
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -490,8 +497,9 @@ date, dispatch buffers included.
 ``recover_release_valid[k]`` with ``recover_release_ckpt`` names a live checkpoint
 whose branch resolved correctly. Releases may come in any order. Checkpoints free in
 order, from the oldest live one, once their branches are released, at most four a
-cycle. The core names a checkpoint in a release or a recovery only after its branch
-has left on ``issue_valid``, in a later cycle.
+cycle. No release or recovery names a branch's checkpoint number from the cycle after
+the branch is taken until the cycle after it leaves on ``issue_valid``. A release or
+recovery of that number in the cycle in which the branch is taken is ignored.
 
 Recovery
 ~~~~~~~~
@@ -516,8 +524,9 @@ Recovery
 - Checkpoint *c* and every younger one become free. The next branch takes *c*.
 
 Retire ports keep working during a recovery. The core never returns the tag of a
-squashed load after cycle *R*, and never names in a release or recovery a branch
-that an earlier recovery squashed.
+squashed load after cycle *R*, never returns a load's tag after that tag has been
+retired, and never names in a release or recovery a branch that an earlier recovery
+squashed.
 
 Crossing bus
 ~~~~~~~~~~~~
@@ -525,7 +534,8 @@ Crossing bus
 ``xbus_in_ctrl[0]`` is the valid bit. The transfer of cycle *t* appears on
 ``xbus_out_data`` and ``xbus_out_ctrl`` in cycle *t* + 1. The output valid bit is
 low after reset and in every cycle after one without a transfer. The other output
-bits hold the last valid transfer. The bus has no path into the scheduler.
+bits hold the last valid transfer. A transfer offered while the core is in reset is
+lost, and the output valid bit stays low. The bus has no path into the scheduler.
 
 Requests that meet
 ------------------
@@ -551,8 +561,6 @@ Requests that meet
    * - A release and a recovery of the same checkpoint
      - The recovery is taken and the release is ignored. Releases of checkpoints
        older than the recovered one are taken, younger ones are ignored.
-   * - A broadcast and an allocation of the same tag
-     - The allocation wins, and the tag is not ready.
    * - Two equal load tags
      - The tag becomes ready once.
    * - An AXI4-Lite read and write of one register
@@ -639,7 +647,7 @@ Register map
 ~~~~~~~~~~~~
 
 The AXI4-Lite slave decodes a 12-bit byte address. Registers are 32 bits wide. An
-unmapped address answers DECERR. A write to a read-only register answers SLVERR
+unmapped address answers DECERR. An address with bits 1:0 not zero answers DECERR. A write to a read-only register answers SLVERR
 and changes nothing. While the core is in reset, an access to a core register
 answers SLVERR. An access is made at the AXI4-Lite edge at which ``s_axi_bvalid`` or
 ``s_axi_rvalid`` rises for it, so it answers SLVERR when the core is in reset in the
@@ -674,7 +682,8 @@ answers SLVERR. An access is made at the AXI4-Lite edge at which ``s_axi_bvalid`
      - AXI
      - ``ENTRIES``
      - Bits 4:0: most valid entries of queue *q*. A value outside 1 to ``ENTRIES``
-       answers SLVERR and changes nothing.
+       answers SLVERR and changes nothing. The check is on the whole register word
+       after ``wstrb`` merges the write into it.
    * - 0x020
      - ``BIST_CTRL``
      - RW
@@ -690,7 +699,7 @@ answers SLVERR. An access is made at the AXI4-Lite edge at which ``s_axi_bvalid`
      - 0
      - Bit 0 busy, bit 1 done, bit 2 fail, bits 15:4 the macros that failed (bits
        4 to 11 the payload SRAMs of queues 0 to 3, two each, bits 12 to 15 the
-       checkpoint SRAMs).
+       checkpoint SRAMs). A start clears done, fail and the failing-macro bits.
    * - 0x030
      - ``COUNTER_CLEAR``
      - WO
@@ -725,7 +734,8 @@ An issue is counted at the end of the cycle in which ``issue_valid`` is high, an
 stall cycle one cycle later. A write of 1 to ``COUNTER_CLEAR`` clears the counters
 at the end of the cycle in which ``s_axi_bvalid`` rises for the write, in place of
 counting there. The issues up to that cycle and the stall cycles up to the one
-before it are lost, and every later event is counted.
+before it are lost, and every later event is counted. A recovery taken in *R* is
+counted at the end of *R* + 1. Cycles in a core reset are not stall cycles.
 
 Requests to the core
 ~~~~~~~~~~~~~~~~~~~~
@@ -734,8 +744,9 @@ Core values that the slave reads (``STATUS``, ``BIST_STATUS``, the counters and 
 core's reset state) are levels, taken at the access edge as they stand in the
 ``clk`` cycle that ends at that edge. An event counted at the access edge itself is
 not in the value read. A write of ``QLIMITq`` or ``BIST_CTRL.HOLD`` changes the
-register at the access edge, and the core uses the new value from the next ``clk``
-edge.
+register at the access edge. The queues take a new ``QLIMITq`` from the ``clk``
+cycle that starts at that edge, and rename takes the new limit and ``HOLD`` from the
+next ``clk`` edge.
 
 A write of ``START`` or of ``COUNTER_CLEAR`` that answers OKAY raises a request level
 at its access edge. The level stays high for exactly one AXI4-Lite cycle, two
