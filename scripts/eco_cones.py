@@ -900,6 +900,7 @@ class Patch:
         # unless it lies in the patch's scope or its cone reads a new register. The
         # equivalence check of the result proves this second kind.
         changed = []
+        declared = []
         self.matched = {"shape": 0, "signature": 0}
         new_leaves = {self.shapes.table[key] for key in self.shapes.table
                       if key[0] == "register" and key[1] in self.new_registers}
@@ -919,6 +920,10 @@ class Patch:
                   and not any(fnmatch.fnmatchcase(owner[1], pattern) for pattern in args.scope)
                   and not self.reads(net, new_leaves)):
                 self.matched["signature"] += 1
+            elif (any(fnmatch.fnmatchcase(owner[1], pattern) for pattern in args.same)
+                  and not any(fnmatch.fnmatchcase(owner[1], pattern) for pattern in args.scope)
+                  and not self.reads(net, new_leaves)):
+                declared.append(" ".join(key))
             else:
                 changed.append(key)
 
@@ -972,6 +977,7 @@ class Patch:
             "base": str(args.base), "new": str(args.new), "database": str(args.database),
             "changed_endpoints": len(changed),
             "same_endpoints": self.matched,
+            "declared_same": declared,
             "cells": self.added_cells,
             "nets": self.added_nets,
             "reconnections": reconnections,
@@ -1263,6 +1269,9 @@ def parse_arguments():
     parser.add_argument("--removed-registers", nargs="*", default=[])
     parser.add_argument("--scope", nargs="*", default=[],
                         help="registers, gates, macros and ports whose changed cones are copied whatever their signature")
+    parser.add_argument("--same", nargs="*", default=[],
+                        help="registers, gates, macros and ports taken as unchanged where shape and signature can't "
+                             "tell, for the equivalence check of the result to prove")
     parser.add_argument("--chains", required=True, help="scan_chains.json of the database")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--plan", required=True)
@@ -1286,7 +1295,8 @@ def main():
     Path(args.plan).write_text(json.dumps(plan, indent=1) + "\n")
     reused = [item["by"] for item in plan["reused_nets"]]
     print(f"eco_cones.py: {plan['same_endpoints']['shape']} endpoints of the same shape, "
-          f"{plan['same_endpoints']['signature']} of the same signature")
+          f"{plan['same_endpoints']['signature']} of the same signature"
+          + (f", {len(plan['declared_same'])} taken as the same by --same" if plan["declared_same"] else ""))
     print(f"eco_cones.py: {plan['changed_endpoints']} endpoints changed, {len(plan['cells'])} cells and "
           f"{len(plan['new_registers'])} registers added, {len(plan['removed_registers'])} registers removed, "
           f"{reused.count('shape')} nets reused by shape and {reused.count('signature')} by signature, "

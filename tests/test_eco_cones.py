@@ -7,12 +7,12 @@ ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "eco_cones"
 
 
-def run_cones(folder, new="new.v", new_registers=("u_axi.*",)):
+def run_cones(folder, new="new.v", new_registers=("u_axi.*",), extra=()):
     command = [sys.executable, str(ROOT / "scripts" / "eco_cones.py"), "--top", "top",
                "--base", str(CASES / "base.v"), "--new", str(new), "--database", str(CASES / "database.v"),
                "--libs", str(CASES / "cells.lib"), "--macro-libs", str(CASES / "macro.lib"),
                "--chains", str(CASES / "scan_chains.json"), "--new-registers", *new_registers,
-               "--plan", str(folder / "plan.json"), "--edit", str(folder / "edit.tcl")]
+               "--plan", str(folder / "plan.json"), "--edit", str(folder / "edit.tcl"), *extra]
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     return result.returncode, result.stdout + result.stderr
 
@@ -60,3 +60,21 @@ def test_register_that_the_patch_does_not_add_fails(tmp_path):
     code, output = run_cones(tmp_path, CASES / "new.v", new_registers=("u_core.*",))
     assert code != 0
     assert "register u_axi.count$_DFF_P_ of N1 is missing from N0 and is not new in the patch" in output
+
+
+def test_declared_same_endpoint_keeps_its_cone(tmp_path):
+    code, output = run_cones(tmp_path, CASES / "new.v", extra=("--same", "u_core.*"))
+    assert code == 0, output
+    plan = json.loads((tmp_path / "plan.json").read_text())
+    assert plan["declared_same"] == ["register u_core.first[0] D"]
+    assert plan["changed_endpoints"] == 2
+    assert {item["cell"] for item in plan["reconnections"]} == {"output1"}
+    assert "1 taken as the same by --same" in output
+
+
+def test_scope_wins_over_same(tmp_path):
+    code, output = run_cones(tmp_path, CASES / "new.v", extra=("--same", "u_core.*", "--scope", "u_core.*"))
+    assert code == 0, output
+    plan = json.loads((tmp_path / "plan.json").read_text())
+    assert plan["declared_same"] == []
+    assert plan["changed_endpoints"] == 3
