@@ -68,6 +68,7 @@ include scripts/checks.mk
 include eco/eco1.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include eco/eco4.mk
 include grade/1g.mk
 include dense/dense.mk
 
@@ -91,17 +92,30 @@ ci:
 	cat $(BUILD)/ci-function.log; \
 	exit $$((layout + function))
 
+# Releases 1.5 and 1.6 take coverage and mutants too, in two jobs beside the others.
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
-	$(MAKE) eco1-source
-	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_eco1
-	signoff run $(ECO2_CONFIG) --only lock,design --out $(BUILD)/signoff/ci_eco2
-	$(MAKE) 1g-source
-	signoff run $(G1_CONFIG) --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_1g
-	$(MAKE) dense-source
-	signoff run $(DENSE_CONFIG) --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_dense
-	$(MAKE) eco3-source
-	signoff run $(ECO3_CONFIG) --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_eco3
+	$(MAKE) eco3-source eco4-source
+	$(MAKE) eco4-assertion eco4-assertion-release15
+	signoff run $(ECO3_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/ci_eco3 \
+	    > $(BUILD)/ci-eco3.log 2>&1 & eco3_job=$$!; \
+	signoff run $(ECO4_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/ci_eco4 \
+	    > $(BUILD)/ci-eco4.log 2>&1 & eco4_job=$$!; \
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 6 --out $(BUILD)/signoff/ci || status=1; \
+	$(MAKE) eco1-source || status=1; \
+	signoff run $(ECO1_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 6 --out $(BUILD)/signoff/ci_eco1 || status=1; \
+	signoff run $(ECO2_CONFIG) --only lock,design --out $(BUILD)/signoff/ci_eco2 || status=1; \
+	$(MAKE) 1g-source || status=1; \
+	signoff run $(G1_CONFIG) --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_1g || status=1; \
+	$(MAKE) dense-source || status=1; \
+	signoff run $(DENSE_CONFIG) --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_dense || status=1; \
+	wait $$eco3_job || status=1; \
+	cat $(BUILD)/ci-eco3.log; \
+	wait $$eco4_job || status=1; \
+	cat $(BUILD)/ci-eco4.log; \
+	exit $$status
 
 ci-layout:
 	$(MAKE) place
@@ -115,9 +129,10 @@ ci-layout:
 # Full run outside CI: release 1.0 to GDS and its sign-off, ECO 1 on its routed
 # database, ECO 2 on the filled ECO 1 database with the hand-off views, the 1.0 GHz
 # grade and the dense derivative from their RTL with their own views, ECO 3 on the
-# filled ECO 2 database with its views, equivalence of the final netlists, the
-# sign-off of all six, the router's own check of the ECO 2, grade, derivative and
-# ECO 3 databases, our own checks of those layouts and the review runs.
+# filled ECO 2 database and ECO 4 on the filled ECO 3 database with their views,
+# equivalence of the final netlists, the sign-off of all seven, the router's own check
+# of the ECO 2, grade, derivative, ECO 3 and ECO 4 databases, our own checks of those
+# layouts and the review runs.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
@@ -140,6 +155,10 @@ signoff:
 	$(MAKE) eco3
 	$(MAKE) eco3-views
 	$(MAKE) eco3-equivalence
+	$(MAKE) eco4-synth
+	$(MAKE) eco4
+	$(MAKE) eco4-views
+	$(MAKE) eco4-equivalence
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
@@ -147,6 +166,7 @@ signoff:
 	signoff run $(G1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(DENSE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO4_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco2-router-drc || status=1; \
 	$(MAKE) eco2-supply-check || status=1; \
 	$(MAKE) eco2-supply-check-altered || status=1; \
@@ -166,10 +186,16 @@ signoff:
 	$(MAKE) eco3-own-checks || status=1; \
 	$(MAKE) eco3-tree-arrivals || status=1; \
 	$(MAKE) eco3-ir-margin || status=1; \
+	$(MAKE) eco4-router-drc || status=1; \
+	$(MAKE) eco4-supply-check || status=1; \
+	$(MAKE) eco4-own-checks || status=1; \
+	$(MAKE) eco4-tree-arrivals || status=1; \
+	$(MAKE) eco4-ir-margin || status=1; \
 	$(MAKE) eco2-review || status=1; \
 	$(MAKE) 1g-review || status=1; \
 	$(MAKE) dense-review || status=1; \
 	$(MAKE) eco3-review || status=1; \
+	$(MAKE) eco4-review || status=1; \
 	exit $$status
 
 clean:
