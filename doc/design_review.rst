@@ -180,9 +180,10 @@ Second review
      - high
      - The whole group is renamed in one cycle. Snapshots of its later branches wait
        in a buffer of flops and are written one a cycle, and rename stalls a
-       following branch group while writes are pending. A recovery cannot name a
-       pending snapshot, because a branch needs at least six cycles to issue.
-     - test=latency
+       following branch group while writes are pending. Only a taken recovery holds
+       a write back, so a recovery cannot name a pending snapshot, because a branch
+       needs at least six cycles to issue.
+     - test=latency, test=nonlive_recoveries, test=nonlive_older
    * - S4
      - ``uop_ready`` did not account for free checkpoints or free tags, so a group
        could be taken that rename could not finish.
@@ -942,3 +943,59 @@ Every bench change of ECO 3 is in eco/eco3.patch. No check was removed.
        tb/netlist/isq_signals.svh
      - None. The scan bench already drives both pins with ``clk``.
      - E3, read
+
+Repairs of release 1.5 (ECO 4)
+------------------------------
+
+Three faults of release 1.5's RTL were found at the ports after its sign-off. ECO 4
+(release 1.6) repairs them in one change on release 1.5's filled database. Each has
+a run that fails on release 1.5's sources and passes on ECO 4's, with its output in
+runs/eco4_1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A recovery of a checkpoint that is not live took the checkpoint SRAMs' port
+       and pushed the pending snapshot writes back a cycle, with no bound. A four-branch
+       group with recoveries of checkpoint 20 in the three cycles after its rename
+       still had its fourth snapshot pending when that branch's recovery read the
+       SRAM, and the next uop was renamed from an unwritten word. A taken recovery
+       also emptied the whole snapshot buffer, older branches' writes included.
+     - serious
+     - The port goes to a recovery only when its checkpoint is live, so no write
+       waits, every snapshot is written before its branch leaves, and every write
+       that a taken recovery drops belongs to a younger branch. Rename and
+       ``uop_ready`` keep release 1.5's timing.
+     - test=nonlive_recoveries, test=nonlive_older (an older checkpoint one cycle
+       after a recovery), on the RTL and the final netlist
+   * - H2
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` followed the synchronized AXI4-Lite
+       reset, so a response due at the first edge that saw ``s_axi_aresetn`` low rose
+       with the pin low, and one already waiting stayed high for two edges. The AXI4
+       reset rule asks a slave to hold both low during reset.
+     - serious
+     - Both outputs are also gated by the pin itself. The path from the pin is
+       bounded by the reset pins' maximum delay less the output budget.
+     - test=axi_reset_due, test=axi_reset_waiting (write and read, the pin falling
+       in either ``clk`` cycle), on the RTL and the final netlist
+   * - H3
+     - The simulation checks of six modules were armed by a flag set only in an
+       assertion's pass action, so a run that turned assertions on after reset got
+       no check at all, the flag writer without ``fast`` included.
+     - minor
+     - The flag is set by a plain assignment. Only the checks read it, and
+       synthesis leaves no register for it.
+     - tb/isq_flag_assert_late_tb.sv with tests/assertion/run_flag_assertion_late.sh
+       (make eco4-assertion, and make eco4-assertion-release15, which passes only
+       while the bench stays silent on release 1.5)
+
+The run test=snapshot_drop keeps its expectation of ``uop_ready`` after a recovery
+that is not live, and passes on ECO 4's sources, because rename and the snapshot
+room rule still take such a recovery as holding the write back.

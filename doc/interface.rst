@@ -58,9 +58,14 @@ reset, the core leaves reset in cycle *t* + 2 and, with ``HOLD`` clear,
 the ready outputs are high from edge 2, and a transfer offered then is taken at
 edge 3. From then on each port accepts a transfer in any cycle.
 
-When ``s_axi_aresetn`` is low at a rising edge of ``s_axi_aclk`` (edge 1), the ready
-and valid outputs are low from edge 2, and the AXI4-Lite registers take their reset
-values at edge 3. A transfer whose response has not been taken by edge 2 gets none.
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low while ``s_axi_aresetn`` is low, from
+the moment the pin falls, as the AXI4 reset rule asks of a slave. When
+``s_axi_aresetn`` is low at a rising edge of ``s_axi_aclk`` (edge 1), the ready
+outputs are low from edge 2 too, and the AXI4-Lite registers take their reset values
+at edge 3. A transfer whose response has not been taken when the pin falls gets none.
+A pulse that no rising edge sees resets nothing, and a response that it hid is
+offered again once the pin is high. In test mode the ready outputs also fall with
+the pin (``test_mode`` in Ports).
 A write of ``START`` or ``COUNTER_CLEAR`` that the slave acts on at edge 1 or 2 still
 starts BIST or clears the counters, though its response is never given.
 
@@ -183,7 +188,8 @@ Ports
        acts on the registers at the next edge of its clock, without the two
        synchronizer stages. While ``s_axi_aresetn`` is low, ``s_axi_awready``,
        ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
-       are low at once.
+       are low at once. Outside test mode this holds for ``s_axi_bvalid`` and
+       ``s_axi_rvalid``.
    * - ``scan_in``
      - 16
      - in
@@ -329,13 +335,14 @@ snapshot writes (below). Groups taken before ``HOLD`` acts are renamed and leave
 usual. Rename stalls a group while a queue that it needs has no credit, while the
 free list holds fewer tags than the group writes, while fewer checkpoints are free
 than the group has branches, or, if this group has a branch, while two or more
-snapshots of earlier groups wait to be written, or one waits in a cycle in which a
-recovery takes the SRAM port.
+snapshots of earlier groups wait to be written, or one waits in *R* + 1 of a
+recovery, live or not.
 
 Snapshot room. The checkpoint SRAMs write one snapshot a cycle, so a group with *b*
 branches renamed in cycle *r* leaves snapshots waiting in cycles *r* + 1 to *r* + *b*,
 and rename holds the next group with a branch until at most one is left. For
-``uop_ready`` in cycle *t* + 1, let *p* be the number of snapshots waiting in *t* + 1
+``uop_ready`` in cycle *t* + 1, let *p* be the number of snapshots waiting in *t* + 1,
+with the one written in *t* counted as waiting if *t* is the *R* + 1 of a recovery,
 and *k* the number of branches of the group that waits unrenamed in the input
 register in *t* + 1 (the group of the second register, the group taken in *t*, or the
 group that rename did not take in *t*; 0 if there is none). ``uop_ready`` is high in
@@ -458,7 +465,8 @@ These latencies hold exactly when nothing stalls:
   of its queue in cycle 4, has ``issue_valid`` high in cycle 6, or in cycle 7 when
   rename held it one cycle for snapshot writes. With sources ready and queues with
   room, no uop waits longer. A recovery that names a checkpoint that is not live can
-  add one more cycle, because it takes the SRAM port for a cycle (Recovery).
+  add one more cycle, because rename holds a group with a branch in its *R* + 1 while
+  a snapshot waits (Recovery).
 - A ``fast`` producer that leaves in cycle *t* lets a consumer that is already in a
   queue, or in the same or the next group, leave in cycle *t* + 1.
 - A tag that arrives on ``load_tag`` in cycle *L* lets a waiting consumer leave in
@@ -485,7 +493,10 @@ Each branch takes the next of 32 checkpoint numbers in order, and its checkpoint
 holds the map and the free-list head as they stand just after the branch. A group
 may hold up to four branches. All its uops are renamed in the same cycle and can
 leave in cycle 6. The checkpoint SRAMs take one write a cycle, so the snapshots of a
-group's later branches wait in flops and are written in the following cycles.
+group's later branches wait in flops and are written in the following cycles. A
+group's last snapshot is written in the fourth cycle after its rename at the latest
+(cycle 5 when nothing stalls), and only the read of a taken recovery holds a write
+back, so every snapshot is written before its branch leaves.
 
 Each uop carries the number of the youngest checkpoint taken before it. It is
 *non-speculative* once that checkpoint has been freed by a release, because then
@@ -506,8 +517,9 @@ Recovery
 
 ``recover_valid`` in cycle *R* names the checkpoint *c* of a mispredicted branch.
 
-- If *c* is not live, the recovery is ignored, except that it takes the SRAM port in
-  *R* + 1, so snapshot writes waiting then slip by a cycle.
+- If *c* is not live, the recovery is ignored, and snapshot writes go on as usual.
+  Only rename holds a group with a branch for *R* + 1 if a snapshot waits then, as
+  it does for a taken recovery.
 - Groups taken in cycles *R* and *R* + 1 are dropped, with everything in the rename
   and dispatch stages. A group taken earlier that still waits in the input register
   or the second group register is dropped too, and snapshots of dropped groups that
@@ -548,9 +560,9 @@ Requests that meet
    * - A retire push and a mispredict restore
      - Both take effect. The head is restored and the pushed tags join the tail.
    * - A recovery read and a checkpoint write
-     - The read wins. If the recovery is taken, the write belongs to a younger branch
-       and is dropped. If it names a checkpoint that is not live, the write is made
-       one cycle later.
+     - If the recovery is taken, the read wins, and the write belongs to a younger
+       branch and is dropped. If it names a checkpoint that is not live, the write is
+       made as usual.
    * - A recovery of an older checkpoint one or two cycles after a recovery
      - Each acts by its own rules. Groups taken from the first *R* to the second
        *R* + 1 are dropped, ``uop_ready`` is low in the *R* + 2 of each, groups taken

@@ -96,7 +96,13 @@ head from before the group and the group's destinations, so each snapshot is for
 in flops as it is written. Rename stalls a following group that has a branch while
 two or more writes are pending. A recovery can never name a pending snapshot,
 because its branch leaves in cycle 6 at the earliest, after the last pending write
-in cycle 5.
+in cycle 5. That holds only while no write waits, so the port goes to a recovery
+only once its checkpoint is known to be live, and the live lookup reaches the SRAMs'
+write enable and address select. A taken recovery drops every pending write, since
+each belongs to a younger branch, and one that names a checkpoint that is not live
+leaves the write in its cycle. Rename and ``uop_ready`` still take the registered
+recovery pin as holding the write back, which keeps the lookup off their paths and
+costs a group with a branch one cycle after a recovery that is not live.
 
 Snapshot room
 ~~~~~~~~~~~~~
