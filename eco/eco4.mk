@@ -205,3 +205,24 @@ eco4-assertion-release15: $(ECO3_DESIGN) $(ECO4_DESIGN)
 	cat $(ECO4_ASSERT_RELEASE15)/run.log
 	grep -q "^FAIL: the assertion fired 0 times" $(ECO4_ASSERT_RELEASE15)/run.log
 	echo "PASS: the late assertion test fails on release 1.5"
+
+# PICTURES
+# The ECO's cells over the placement, and the routed layout.
+ECO4_PICTURE := runs/eco4.png
+ECO4_ROUTED_PICTURE := runs/routed_eco4.png
+
+$(ECO4_PICTURE): $(ECO4_FINAL_DEF) flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO4_FINAL_DEF) PICTURE_PNG=$(abspath $(ECO4_DIR))/eco4_full.png \
+	PICTURE_PREFIX=eco4_ PICTURE_NEW='' PICTURE_LEFS='$(CELL_LEFS)' \
+	openroad -no_init -exit flow/eco_picture.tcl > $(ECO4_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(ECO4_DIR)/picture.log; exit 1; }
+	magick $(ECO4_DIR)/eco4_full.png -resize 800x -colors 16 -strip $@
+
+$(ECO4_ROUTED_PICTURE): $(ECO4_FINAL_DEF) flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO4_FINAL_DEF) PICTURE_PNG=$(abspath $(ECO4_DIR))/routed_full.png \
+	PICTURE_LEFS='$(CELL_LEFS)' openroad -no_init -exit flow/route_picture.tcl > $(ECO4_DIR)/routed_picture.log 2>&1 \
+	    || { tail -n 20 $(ECO4_DIR)/routed_picture.log; exit 1; }
+	magick $(ECO4_DIR)/routed_full.png -resize 800x -colors 16 -strip $@
+
+.PHONY: eco4-picture
+eco4-picture: $(ECO4_PICTURE) $(ECO4_ROUTED_PICTURE)
