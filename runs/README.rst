@@ -349,12 +349,12 @@ figure. The record of each run, with its cause and fix, is the file of its name.
      - 9,064
    * - eco4_1 (ECO 4 on the ECO 3 database, development build)
      - GDS; sign-off slack, electrical, crossings, frozen, lock, design and bench pass;
-       equivalence proved; router 0
+       equivalence proved
      - +116.6
      - 0
      - +1.4 at FF (func and shift)
      - 0
-     - router 0
+     - the ECO's detailed route reports 0 violations
      - -
 
 The drop of ir_1 fell from 33.5 to 21.2 mV with the second grid. With the changed
