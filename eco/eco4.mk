@@ -178,9 +178,19 @@ eco4-supply-check:
 eco4-ir-margin:
 	$(MAKE) --no-print-directory ir-margin CHECK_REPORT=$(ECO4_SIGNOFF_DIR)/report.json
 
+# The mean arrivals of the two trees, as for ECO 3, with ECO 4's sign-off parasitics.
+ECO4_TREE_REPORT := $(ECO4_WORK)/tree_arrivals.rpt
+
 eco4-tree-arrivals:
-	$(MAKE) --no-print-directory eco3-tree-arrivals ECO3_RESULTS=$(ECO4_RESULTS) ECO3_WORK=$(ECO4_WORK) \
-	    ECO3_SIGNOFF_DIR=$(ECO4_SIGNOFF_DIR) ECO3_SRC=$(ECO4_SRC)
+	@mkdir -p $(ECO4_WORK)
+	REPORT_DB=$(ECO4_RESULTS)/6_final.odb REPORT_SDC=$(ECO4_SRC)/constraints/isq_func.sdc \
+	REPORT_SLOW_SPEF=$(ECO4_SIGNOFF_DIR)/parasitics/SS.spef REPORT_FAST_SPEF=$(ECO4_SIGNOFF_DIR)/parasitics/FF.spef \
+	REPORT_SLOW_LIBS='$(SLOW_LIBS)' REPORT_FAST_LIBS='$(FAST_LIBS)' REPORT_CLOCKS='clk s_axi_aclk' REPORT_BOUND=$(ECO3_TREE_BOUND) \
+	REPORT_OUT=$(ECO4_TREE_REPORT) \
+	$(ROUTER_EXE) -exit -threads $(FLOW_CORES) flow/tree_arrivals.tcl > $(ECO4_WORK)/tree_arrivals.log 2>&1 \
+	    || { tail -n 20 $(ECO4_WORK)/tree_arrivals.log; exit 1; }
+	@cat $(ECO4_TREE_REPORT)
+	@tail -n 1 $(ECO4_TREE_REPORT) | grep -q 'TREE ARRIVALS PASS'
 
 # ASSERTIONS TURNED ON AFTER RESET
 # The flag-writer assertion with assertions off through both resets and on after them,

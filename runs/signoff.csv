@@ -113,3 +113,22 @@ isq_eco3,setup_slack_ns,0.094875
 isq_eco3,synth_cells,50794
 isq_eco3,timed_endpoints,42003
 isq_eco3,wire_length_um,502264
+isq_eco4,bench_dependent_issue_gap,1
+isq_eco4,bench_issue_rate,4
+isq_eco4,bench_mean_in_flight_per_queue,12.25
+isq_eco4,bench_steady_from_ns,236.9
+isq_eco4,bench_steady_to_ns,3626.2
+isq_eco4,bench_uop_to_issue_cycles,6
+isq_eco4,cell_area_um2,9076.53
+isq_eco4,core_area_um2,17847.7
+isq_eco4,die_area_um2,18561.5
+isq_eco4,excepted_endpoints,5658
+isq_eco4,exceptions,8
+isq_eco4,hold_slack_ns,0.001437
+isq_eco4,max_delays_ns,11.111
+isq_eco4,period_ns,1.111
+isq_eco4,power_mw,79.6489
+isq_eco4,setup_slack_ns,0.116593
+isq_eco4,synth_cells,51187
+isq_eco4,timed_endpoints,42004
+isq_eco4,wire_length_um,504286
