@@ -114,7 +114,9 @@ cycles for ``rst_n``, 4 for ``s_axi_aresetn`` with the pin running), so that the
 synchronizer takes it whatever the phase of the release. ``s_axi_aresetn`` must be
 low at two rising edges of ``s_axi_aclk``. In release 1.5 a pulse that falls inside a
 stop of the pin, high or low, is not seen, so a chip that resets the master while it
-stops the pin must keep the pin running until the slave has taken the reset.
+stops the pin must keep the pin running until the slave has taken the reset. In
+release 1.6 ``s_axi_bvalid`` and ``s_axi_rvalid`` also follow the pin itself: they are
+low while it is low, before the synchronizer acts, as the AXI4 reset rule asks.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +197,9 @@ block's registers, with a minimum of zero.
    * - ``rst_n``, ``s_axi_aresetn``
      - in
      - none
-     - wire bounded to 1.111 ns, hold not checked
+     - wire bounded to 1.111 ns, hold not checked; in release 1.6 the path from
+       ``s_axi_aresetn`` to ``s_axi_bvalid`` and ``s_axi_rvalid`` within 1.111 ns
+       less their 0.778 ns output budget
    * - ``test_mode``
      - in
      - none

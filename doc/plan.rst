@@ -145,8 +145,9 @@ A group without branches behind a group with four branches also waits for
 branch a group the rule never acts, so the virus keeps 4.00 issues a cycle. With one
 to four branches a group in turn, the branch-dense run issues 1.60 uops a cycle with
 the rule and 1.599 without it (``test=branch_dense``): 2.5 snapshots a group at one a
-cycle allow 4 / 2.5 = 1.6. A recovery that names a checkpoint that is not live still
-takes the port for a cycle and can add one cycle to a group taken just before it.
+cycle allow 4 / 2.5 = 1.6. A recovery that names a checkpoint that is not live no
+longer takes the port, but rename still holds a group with a branch for its *R* + 1,
+so it can add one cycle to a group taken just before it.
 
 Units
 -----
