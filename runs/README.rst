@@ -356,6 +356,23 @@ figure. The record of each run, with its cause and fix, is the file of its name.
      - 0
      - the ECO's detailed route reports 0 violations
      - -
+   * - signoff_10 (whole sign-off of release 1.6, commit 71dc93e)
+     - whole sign-off of isq_eco4, SIGNOFF PASS; router 0; review runs 21 of 21 on the
+       netlist; the other six configurations not run
+     - +116.6
+     - 0
+     - +1.4 at FF (func and shift)
+     - 0
+     - pass; router 0; drop 14.7 / 14.3 mV
+     - 9,077
+   * - release_7 (release bars of release 1.6)
+     - whole sign-off, SIGNOFF PASS
+     - +116.6
+     - 0
+     - +1.4 at FF (func and shift)
+     - 0
+     - pass; drop 14.7 / 14.3 mV
+     - 9,077
 
 The drop of ir_1 fell from 33.5 to 21.2 mV with the second grid. With the changed
 limits, ir_2 measured the second grid at 17.3 mV and the third grid (g4) at 13.2 mV;

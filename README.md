@@ -8,31 +8,101 @@ flat in ASAP7, with 12 SRAM macros (eight 1R1W payload macros and four single-po
 checkpoint macros), an AXI4-Lite register slave with memory BIST, and a 256-bit
 crossing bus that passes through it on its own flops.
 
-Release 1.5 is the 900 MHz product. Releases 1.2 to 1.4 keep the function of release
-1.1, whose AXI4-Lite registers run on `clk` behind a gate that the `s_axi_aclk` pin
-enables; release 1.5 clocks them from the pin. Releases 1.2, 1.3 and 1.5 share one slot
-(outline, pins, pin order and bumps); release 1.4, the dense derivative, keeps release
-1.2's clocks, ports and pin order in a die 12% smaller.
+Release 1.6 is the 900 MHz product: release 1.5 with three faults of its RTL repaired
+by ECO 4 on its database. Releases 1.2 to 1.4 keep the function of release 1.1, whose
+AXI4-Lite registers run on `clk` behind a gate that the `s_axi_aclk` pin enables;
+releases 1.5 and 1.6 clock them from the pin. Releases 1.2, 1.3, 1.5 and 1.6 share one
+slot (outline, pins, pin order and bumps); release 1.4, the dense derivative, keeps
+release 1.2's clocks, ports and pin order in a die 12% smaller.
 
 | Product | Core clock | Die (um) | Commit of its figures | Sign-off command | Signed off against every target |
 | --- | --- | --- | --- | --- | --- |
-| Release 1.5 (`isq_eco3`), the AXI4-Lite domain on its own clock pin | 900 MHz (1.111 ns) | 166.86 x 111.24 | 01b8df3 (layout and sign-off of 10d8868) | SIGNOFF PASS (signoff_9, release_6) | yes: every check, own check and review run of release 1.5 passes |
+| Release 1.6 (`isq_eco4`), release 1.5 repaired | 900 MHz (1.111 ns) | 166.86 x 111.24 | 39b4545 (layout and sign-off of 71dc93e) | SIGNOFF PASS (signoff_10, release_7) | yes: every check, own check and review run of release 1.6 passes |
+| Release 1.5 (`isq_eco3`), the AXI4-Lite domain on its own clock pin | 900 MHz (1.111 ns) | 166.86 x 111.24 | 01b8df3 (layout and sign-off of 10d8868) | SIGNOFF PASS (signoff_9, release_6) | no: faults H1 to H3, repaired in release 1.6 |
 | Release 1.2 (`isq_eco2`) | 900 MHz (1.111 ns) | 166.86 x 111.24 | a4030a0 | SIGNOFF PASS (signoff_6, release_3; again in signoff_9) | no: review runs T1 and U1 miss |
 | Release 1.3, the 1.0 GHz grade (`isq_1g`) | 1.0 GHz (1.000 ns) | 166.86 x 111.24 | aaf1b76 (layout and sign-off of 02fb901) | SIGNOFF PASS (signoff_7, release_4; again in signoff_9) | no: review runs T1 and U1 miss |
 | Release 1.4, the dense derivative (`isq_dense`) | 900 MHz (1.111 ns) | 166.86 x 97.74 | e39ccc1 (layout and sign-off of 179b8f1) | SIGNOFF PASS (signoff_8, release_5; again in signoff_9) | no: review runs T1 and U1 miss |
 
-![Routed layout of release 1.5](runs/routed_eco3.png)
+![Routed layout of release 1.6](runs/routed_eco4.png)
 
-The routed release 1.5: checkpoint SRAMs in the west column, the crossing-bus channel
+The routed release 1.6: checkpoint SRAMs in the west column, the crossing-bus channel
 left of centre, the wakeup array in the middle with the AXI4-Lite slave north of it,
-and the payload SRAMs in two columns near the east edge. ECO 3's cells are marked in
-runs/eco3.png. The derivative's layout is in runs/routed_dense.png and the grade's in
-runs/routed_1g.png.
+and the payload SRAMs in two columns near the east edge. ECO 4's cells are marked in
+runs/eco4.png and ECO 3's in runs/eco3.png. The derivative's layout is in
+runs/routed_dense.png and the grade's in runs/routed_1g.png.
+
+## Release 1.6: release 1.5 repaired
+
+Release 1.6 is release 1.5 with ECO 4, a functional ECO on its filled database, and is
+the 900 MHz product. It repairs three faults of release 1.5's RTL (doc/design_review.rst,
+Repairs of release 1.5):
+
+- H1: a recovery that named a checkpoint that was not live took the checkpoint SRAMs'
+  port, so a run of them pushed the pending snapshot writes back without bound, and a
+  later recovery could restore a snapshot that was never written. The port now goes
+  to a recovery only when its checkpoint is live, so no write waits and every
+  snapshot is written before its branch leaves. Rename and `uop_ready` keep release
+  1.5's timing.
+- H2: `s_axi_bvalid` and `s_axi_rvalid` followed the synchronized AXI4-Lite reset and
+  could be high for two edges with `s_axi_aresetn` low. They are now also gated by the
+  pin, low while it is low, as the AXI4 reset rule asks of a slave.
+- H3: the simulation checks of six modules armed only when assertions were on during
+  reset. The flag is now set by a plain assignment.
+
+The change is eco/eco4.patch, applied after ECO 1's and ECO 3's to a copy of the
+frozen sources, and `make eco4` on ECO 3's filled database: 30 endpoints changed, 179
+cells added and 32 removed with repair, none moved or resized (runs/eco4_1.rst). The
+rest keeps release 1.5's placement and wires, and the supply wires and vias on every
+layer equal ECO 2's. Releases 1.0 to 1.5 are unchanged, and `make` rebuilds them.
+Release 1.6 is commit 39b4545. Its figures come from the whole sign-off of
+`isq_eco4` from a clean checkout of commit 71dc93e (signoff_10), whose ECO 4 layout
+equals the development run eco4_1's byte for byte; the commits since change no input
+of a layout stage (the tree-arrivals target, records and documents).
+
+**Release 1.6 is signed off against every target.**
+The whole sign-off of `isq_eco4` from a clean checkout of commit 71dc93e (run
+signoff_10, runs/signoff_10.rst, 62 minutes with the build) gave SIGNOFF PASS with 29
+checks, frozen and goals included, and the release run in its own output folder
+(release_7, runs/release_7.rst) gave SIGNOFF PASS with 30 checks, record included.
+The router's own check finds no violation over the whole die, the supply wires and
+vias equal ECO 2's on every layer, our own checks pass on its netlist and layout, and
+all 21 review runs pass on its final netlist, the four new ones included. `make
+signoff` as a whole (seven configurations) was not run for this release, and it still
+ends with an error from the review runs T1 and U1 of releases 1.2 to 1.4 (Status).
+Power and drop rest on typical-only SRAM views and are estimates.
+
+| Target | Limit | Result | Run |
+| --- | --- | --- | --- |
+| Core clock | 900 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty; 85 ps between `clk` and `s_axi_aclk` | setup +116.6 ps (func, SS), TNS 0, worst in rename; shift +3,465 ps | signoff_10 |
+| Hold | SS and FF, 8 ps uncertainty, 58 ps between the two clocks, both modes | func +16.9 ps (SS), +1.4 ps (FF, `queue_limit[4]` to a payload SRAM's write enable); shift the same | signoff_10 |
+| `s_axi_aresetn` to `s_axi_bvalid` and `s_axi_rvalid` | the reset pins' 1.111 ns maximum delay less the 778 ps output budget | +119.5 ps (`s_axi_rvalid`), +135.6 ps (`s_axi_bvalid`) at SS | signoff_10 |
+| Clocks | `s_axi_aclk` a clock on its pin, 2.222 ns, rising with `clk`; related, with no exception between them | crossings, exceptions, constrained and sdc pass | signoff_10 |
+| Mean arrival, `s_axi_aclk` at its registers against `clk` at its own | within 25 ps at SS and FF | 294.3 against 287.7 ps at SS, 150.7 against 157.2 ps at FF | make eco4-tree-arrivals in signoff_10 |
+| Port budgets | release 1.2's; AXI4-Lite 35% of 2.222 ns | sdc, constrained and slack pass; port skew 7.2 ps at SS | signoff_10 |
+| Review runs | every run of the review bench on the RTL and the final netlist | 21 of 21 on the final netlist, all in the sign-off bench; test=nonlive_recoveries, test=nonlive_older, test=axi_reset_due and test=axi_reset_waiting fail on release 1.5's RTL | make eco4-review, signoff_10 (bench), eco4_1 |
+| Checks armed with assertions turned on after reset | the flag-writer assertion fires | 28 of 28 flag writers without `fast`; none on legal uops; silent on release 1.5 | make eco4-assertion, make eco4-assertion-release15 |
+| Static IR drop at the virus power | 15.2 mV a rail (19 mV at 1.25 times) | 14.7 mV VDD, 14.3 mV VSS; 18.4 and 17.9 mV at 1.25 times | signoff_10; scripts/ir_margin.py |
+| Power on the virus | estimate | 79.6 mW at TT | signoff_10 |
+| Outline, pins, pin order | release 1.2's | equal (frozen: ports, pins, pin order, outline, against ECO 3) | signoff_10 |
+| Supply wires and vias | equal to ECO 2's on every layer | 0 differences on M1 to M9 | make eco4-supply-check in signoff_10 |
+| Placement of the rest | release 1.5's | 179 cells added, 32 removed, 0 moved, 0 resized; 399 nets routed again | signoff_10 (frozen figures, goals) |
+| Router's DRC over the whole die | no violation | 0 | make eco4-router-drc in signoff_10 |
+| DRC, LVS, routing | no violation beyond a stock block's | pass | signoff_10 |
+| Equivalence of the final netlist with the patched RTL | proved, both clocks | equivalent | make eco4-equivalence in signoff_10 |
+| Issue rate, latency, dependent gap | 3.95 a cycle, 7 cycles, 1 cycle | 4.00, 6, 1 | signoff_10 (bench) |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 20 of 20 (the design's own bench alone: 29 of 30, 19 of 20) | signoff_10 |
+| SLVT share, instances | under 32% of cells; about 56,000 placed | 2.8% (LVT 6.2%, RVT 91.0%); 62,137 cells in the final layout, taps, fill and decap aside | scripts/cell_counts.py in signoff_10 |
+| Scan shift at 100 MHz with both pins driven, BIST, four-state reset, virus figures at 1.111 ns | pass | pass on all 16 chains, all 12 macros, the netlist; 4.00 issues a cycle on the virus | make eco4-own-checks in signoff_10 |
+| Hand-off views | GDS, LEF, Liberty at slow and fast with both clock pins, netlist, SPEF, SDC for each mode | built and checked (build/eco4/handoff/) | make eco4-views in signoff_10 |
 
 ## Release 1.5: the AXI4-Lite domain on its own clock pin
 
-Release 1.5 is release 1.2 with ECO 3, a functional ECO on its filled database, and is
-the 900 MHz product. In releases 1.1 to 1.4 the AXI4-Lite registers run on `clk`
+Release 1.5 is release 1.2 with ECO 3, a functional ECO on its filled database. It was
+the 900 MHz product until release 1.6 repaired the faults H1 to H3 found in its RTL:
+a run of recoveries of checkpoints that are not live can make a later recovery
+restore a snapshot never written, `s_axi_bvalid` and `s_axi_rvalid` can be high for
+two edges with `s_axi_aresetn` low, and its simulation checks stay off when
+assertions are turned on after reset. In releases 1.1 to 1.4 the AXI4-Lite registers run on `clk`
 behind a clock gate that the `s_axi_aclk` pin's level enables, which misses two review
 runs: test=axi_same_step (T1), where the pin and `clk` change in one time step, and
 test=axi_stopped_busy (U1), a low stop of the pin with a response waiting. In release
@@ -49,8 +119,8 @@ Everything else keeps release 1.2's placement and wires, and the supply wires an
 on every layer equal ECO 2's. Releases 1.0 to 1.4 are unchanged, and `make` rebuilds
 them. Release 1.5 is commit 01b8df3. Its figures come from `make signoff` at commit 10d8868, whose layout the development run eco3_1 built byte for byte; the commits since change no input of a layout stage (the tree-arrival bound as a variable, two goals of no moved or resized cell, records and documents).
 
-**Release 1.5 is signed off against every target.**
-`make signoff` from a clean checkout of commit 10d8868 (run signoff_9,
+**The sign-off command passes release 1.5, but it is not signed off against every
+target, because of the faults H1 to H3.** `make signoff` from a clean checkout of commit 10d8868 (run signoff_9,
 runs/signoff_9.rst, 247 minutes) gave SIGNOFF PASS for all six configurations, and the
 release run of `isq_eco3` in its own output folder (release_6, runs/release_6.rst)
 gave SIGNOFF PASS with 30 checks, record and goals included. The router's own check finds no violation over the whole die, the
@@ -266,6 +336,27 @@ runs/release_1.rst.
 
 ## Status
 
+Closed with release 1.6:
+
+- H1: every recovery that the interface allows restores its checkpoint as it stood
+  just after the branch, whatever recoveries of checkpoints that are not live came
+  before, and no write of an older branch is lost; test=nonlive_recoveries and
+  test=nonlive_older pass on the RTL and the final netlist and fail on release 1.5's.
+- H2: `s_axi_bvalid` and `s_axi_rvalid` are low while `s_axi_aresetn` is low;
+  test=axi_reset_due and test=axi_reset_waiting pass on the RTL and the final netlist
+  and fail on release 1.5's.
+- H3: the checks of the six modules arm whether or not assertions are on during
+  reset; the late-assertion bench sees 28 of 28 reports, and stays silent on release
+  1.5 (`make eco4-assertion`, `make eco4-assertion-release15`).
+- CI runs coverage and mutants on release 1.5's and release 1.6's sources, beside
+  their lock, design and bench checks.
+- The interface specification states what releases 1.5 and 1.6 do where it was wrong
+  or silent: queue writes after a recovery and after a `QLIMITq` write, one queue
+  write a cycle, when a branch's checkpoint number may be named, the slave's outputs
+  in test mode, counting of recoveries and reset cycles, the `QLIMITq` check after
+  `wstrb`, misaligned addresses, the crossing bus in a core reset, what a BIST start
+  clears, and no load tag returned after it is retired.
+
 Closed with release 1.5:
 
 - T1 and U1 for the 900 MHz product: test=axi_same_step and test=axi_stopped_busy
@@ -334,9 +425,25 @@ Open:
   signoff/pending for those three products. `make eco2-review`, `make 1g-review` and
   `make dense-review` fail on them, so `make signoff` ends with an error. The grade
   and the derivative take ECO 3's function only in a later change.
-- Release 1.5's hold at FF is +1.3 ps, on a crossing from `queue_limit[4]` to a
-  payload SRAM's write enable, with the 58 ps of inter-clock uncertainty in; a later
-  ECO has little to spare there.
+- Release 1.6's hold at FF is +1.4 ps (release 1.5's +1.3 ps), on a crossing from
+  `queue_limit[4]` to a payload SRAM's write enable, with the 58 ps of inter-clock
+  uncertainty in; a later ECO has little to spare there.
+- Releases 1.0 to 1.5 are unchanged and keep the faults H1 to H3 wherever their RTL
+  has them; only release 1.6 is repaired.
+- ECO 4 takes the cones of the request levels in the register file and of six queue
+  entry write gates as unchanged (`--same`): synthesis of the ECO 4 RTL builds them in
+  other shapes, and pushes the AXI4-Lite reset's test-mode choice into the request
+  levels' cone, where the reset pins would reach registers that the sign-off crossing
+  check takes for synchronizer stages. The equivalence check proves the result. A
+  layout from a fresh synthesis of the ECO 4 RTL would meet that check again
+  (runs/eco4_1.rst).
+- At the release bars, which count the design's own bench alone, a mutant that holds
+  the pin's gate on `s_axi_bvalid` open survives (19 of 20 control mutants, bar 14):
+  the review runs test=axi_reset_due and test=axi_reset_waiting catch it, but no run
+  of the design's own bench has a response due when `s_axi_aresetn` falls
+  (runs/release_7.rst).
+- CI takes about 47 minutes with the coverage and mutants of releases 1.5 and 1.6
+  (seen in a clean-clone run beside a sign-off run), against about 10 before.
 - The ECO takes the AXI4-Lite reset's test-mode choice in the release's AO32 form,
   because synthesis of the patched RTL builds it as an OA222 with a redundant
   consensus term that the sign-off crossing check follows (scripts/eco_consensus.py,
@@ -378,12 +485,13 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutation checks on
-release 1.0 and on the patched sources of ECO 1, the lock and design checks of ECO
-2's configuration, the lock, design and bench checks of the grade's configuration at
-1.000 ns, of the dense derivative's and of ECO 3's, the model and script tests,
-synthesis and the flow through placement,
-the equivalence check of the placed netlist, our own netlist checks on it, the early
-sign-off run on the placed layout, and the floorplan and scan target check.
+release 1.0 and on the patched sources of ECO 1, ECO 3 and ECO 4, the lock and design
+checks of ECO 2's configuration, the lock, design and bench checks of the grade's
+configuration at 1.000 ns and of the dense derivative's, the late-assertion test on
+ECO 4's sources and on release 1.5's (where it must fail), the model and script
+tests, synthesis and the flow through placement, the equivalence check of the placed
+netlist, our own netlist checks on it, the early sign-off run on the placed layout,
+and the floorplan and scan target check.
 
 `make signoff` rebuilds release 1.0 from a clean checkout to GDS and proves its final
 netlist equivalent, then applies ECO 1 to its routed database (`make eco1`: the patch
@@ -396,13 +504,15 @@ equivalent to the patched RTL. It lays out the 1.0 GHz grade from its own patche
 copy of the sources (`make 1g`: grade/1g.mk, flow/config_1g.mk) and the dense
 derivative from its own (`make dense`: dense/dense.mk, flow/config_dense.mk), proves
 their final netlists equivalent to that RTL, applies ECO 3 to the filled ECO 2
-database (`make eco3-synth`, `make eco3`: eco/eco3.mk) with its views and
-equivalence, and runs the whole sign-off of the six configurations
+database (`make eco3-synth`, `make eco3`: eco/eco3.mk) and ECO 4 to the filled ECO 3
+database (`make eco4-synth`, `make eco4`: eco/eco4.mk) with their views and
+equivalence, and runs the whole sign-off of the seven configurations
 (signoff/isq.toml, signoff/isq_eco1.toml, signoff/isq_eco2.toml, signoff/isq_1g.toml,
-signoff/isq_dense.toml and signoff/isq_eco3.toml). ECO 3 then gets the router's own
-check, the comparison of its supply shapes with ECO 2's on every layer, our own
-checks, the two trees' mean arrivals (`make eco3-tree-arrivals`), the IR margin and
-every review run on its netlist (`make eco3-review`). Last come the router's own DRC check
+signoff/isq_dense.toml, signoff/isq_eco3.toml and signoff/isq_eco4.toml). ECO 3 and
+ECO 4 then get the router's own check, the comparison of their supply shapes with
+ECO 2's on every layer, our own checks, the two trees' mean arrivals (`make
+eco3-tree-arrivals`, `make eco4-tree-arrivals`), the IR margin and every review run
+on their netlists (`make eco3-review`, `make eco4-review`). Last come the router's own DRC check
 of the ECO 2, grade and derivative databases, the comparison of ECO 2's supply shapes
 up to M7 with ECO 1's and its altered copy, the feed points of the grade (release
 1.2's) and of the derivative (its own), the derivative's floorplan check, and our own
@@ -411,7 +521,8 @@ four-state reset check, the cell counts, the power-virus figures, the IR margin 
 the review runs. The hand-off views of release 1.2 go to build/handoff/, those of the
 grade (`make 1g-views`) to build/1g/handoff/ and those of the derivative (`make
 dense-views`) to build/dense/handoff/.
-Other targets: `make eco3-cones`, `make eco3-function`, `make eco3-clock`, `make
+Other targets: `make eco4-cones`, `make eco4-function`, `make eco4-picture`, `make
+eco4-assertion`, `make eco4-assertion-release15`, `make eco3-cones`, `make eco3-function`, `make eco3-clock`, `make
 eco3-hold`, `make eco3-picture`, `make 1g-place`, `make 1g-global-route`, `make 1g-flow
 FLOW_TARGET=NAME`, `make 1g-pictures`, `make dense-place`, `make dense-global-route`,
 `make dense-flow FLOW_TARGET=NAME`, `make dense-pictures`, `make dense-bumps`,
@@ -426,8 +537,8 @@ The project needs:
 
 - the `signoff` command, which is the project's sign-off (configurations in
   signoff/isq.toml, signoff/isq_eco1.toml, signoff/isq_eco2.toml,
-  signoff/isq_1g.toml, signoff/isq_dense.toml and signoff/isq_eco3.toml, locked
-  limits in
+  signoff/isq_1g.toml, signoff/isq_dense.toml, signoff/isq_eco3.toml and
+  signoff/isq_eco4.toml, locked limits in
   signoff/isq.limits.toml, signoff/isq_1g.limits.toml and
   signoff/isq_dense.limits.toml);
 - the synthesis tool, the router, the simulator and the equivalence checker listed
@@ -441,7 +552,7 @@ The project needs:
 | Folder | Content |
 | --- | --- |
 | rtl/ | SystemVerilog RTL of release 1.0, one module a file |
-| eco/ | ECO 1 and ECO 3: the patches of the RTL, testbenches, cases and constraints, and their make rules; the make rules of ECO 2 |
+| eco/ | ECO 1, ECO 3 and ECO 4: the patches of the RTL, testbenches, cases and constraints, and their make rules; the make rules of ECO 2 |
 | grade/ | make rules of the 1.0 GHz grade |
 | dense/ | make rules of the dense derivative |
 | sim/ | our own models of the two SRAM macros |
