@@ -632,6 +632,99 @@ index 2c7e81e..f0faa76 100644
        default: fail({"unknown test ", test_name});
      endcase
      finish_run();
+diff --git a/tb/isq_tb.sv b/tb/isq_tb.sv
+index 492e9c7..98b9737 100644
+--- a/tb/isq_tb.sv
++++ b/tb/isq_tb.sv
+@@ -1141,6 +1141,14 @@ module isq_tb;
+     end
+   end
+ 
++  // BVALID and RVALID are low whenever s_axi_aresetn is low, from the moment the pin falls. Each change is
++  // judged 1 ps later, once outputs that follow the pin in the same time step have settled.
++  always @(s_axi_aresetn or s_axi_bvalid or s_axi_rvalid) begin
++    #0.001;
++    if (s_axi_aresetn === 1'b0 && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
++      fail($sformatf("bvalid %b, rvalid %b while s_axi_aresetn is low", s_axi_bvalid, s_axi_rvalid));
++  end
++
+   // AXI4-Lite outputs change only at clk edges where s_axi_aclk rises, which leave s_axi_aclk high at the
+   // falling edge after them. In test mode the reset pin reaches the outputs without a flop, and the bench
+   // drives it at a falling edge, so the check rests there.
+@@ -1712,6 +1720,11 @@ module isq_tb;
+     expect_write(REG_QLIMIT, entries, 4'hf, OKAY);
+     quiet_check();
+ 
++    // an AXI4-Lite reset with a write response, then a read response, waiting
++    reset_with_response(0);
++    reset_with_response(1);
++    expect_read(REG_QLIMIT, OKAY, entries, 32'h1f);
++
+     wait_engine_waiting_go();
+     check_counters();
+     go_tokens++;
+@@ -1722,6 +1735,61 @@ module isq_tb;
+     test_mode_resets();
+   endtask
+ 
++  // A write or read of QLIMIT0 is answered with its ready held low, and the pin falls while the response
++  // waits. It falls a quarter clk period after a falling clk edge with s_axi_aclk low, so that a valid that
++  // follows the pin changes between the two falling edges around an AXI4-Lite edge, as check_axi_outputs
++  // expects. The response is never given, and QLIMIT0 keeps its reset value.
++  task automatic reset_with_response(bit read);
++    string request;
++    int ticks;
++    request = read ? "read" : "write";
++    axi_tick();
++    if (read) begin
++      s_axi_araddr = REG_QLIMIT;
++      s_axi_arvalid = 1'b1;
++      s_axi_rready = 1'b0;
++      axi_read_open = 1;
++    end else begin
++      s_axi_awaddr = REG_QLIMIT;
++      s_axi_wdata = entries;
++      s_axi_wstrb = 4'hf;
++      s_axi_awvalid = 1'b1;
++      s_axi_wvalid = 1'b1;
++      s_axi_bready = 1'b0;
++      axi_write_open = 1;
++    end
++    ticks = 0;
++    while ((read ? s_axi_rvalid : s_axi_bvalid) !== 1'b1 && ticks < 10) begin
++      bit aw, w, ar;
++      aw = s_axi_awready === 1'b1;
++      w = s_axi_wready === 1'b1;
++      ar = s_axi_arready === 1'b1;
++      axi_tick();
++      if (aw) s_axi_awvalid = 1'b0;
++      if (w) s_axi_wvalid = 1'b0;
++      if (ar) s_axi_arvalid = 1'b0;
++      ticks++;
++    end
++    if (ticks >= 10) fail($sformatf("no %s response waiting for the AXI4-Lite reset", request));
++
++    // reset with the response up
++    #(period_ns / 4.0);
++    s_axi_aresetn = 1'b0;
++    repeat (4) axi_tick();
++    s_axi_aresetn = 1'b1;
++    s_axi_bready = !read;
++    s_axi_rready = read;
++    repeat (6) begin
++      axi_tick();
++      if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)
++        fail($sformatf("response given for the %s dropped by the AXI4-Lite reset", request));
++    end
++    s_axi_bready = 1'b0;
++    s_axi_rready = 1'b0;
++    axi_write_open = 0;
++    axi_read_open = 0;
++  endtask
++
+   // In test mode both reset pins act in the next cycle, without their synchronizers.
+   task automatic test_mode_resets();
+     axi_tick();
 diff --git a/tb/unit/isq_control_tb.sv b/tb/unit/isq_control_tb.sv
 index 12927ad..220eecb 100644
 --- a/tb/unit/isq_control_tb.sv
