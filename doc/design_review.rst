@@ -984,7 +984,9 @@ runs/eco4_1.rst.
      - Both outputs are also gated by the pin itself. The path from the pin is
        bounded by the reset pins' maximum delay less the output budget.
      - test=axi_reset_due, test=axi_reset_waiting (write and read, the pin falling
-       in either ``clk`` cycle), on the RTL and the final netlist
+       in either ``clk`` cycle), on the RTL and the final netlist; in the design's
+       own bench, a check of both valids against the pin in every run, and two
+       resets with a response waiting in test=resets
    * - H3
      - The simulation checks of six modules were armed by a flag set only in an
        assertion's pass action, so a run that turned assertions on after reset got

@@ -365,8 +365,17 @@ figure. The record of each run, with its cause and fix, is the file of its name.
      - 0
      - pass; router 0; drop 14.7 / 14.3 mV
      - 9,077
-   * - release_7 (release bars of release 1.6)
-     - whole sign-off, SIGNOFF PASS
+   * - release_7 (release bars of release 1.6, commit 39b4545)
+     - whole sign-off, SIGNOFF PASS; a control mutant of the new valid gate survives the
+       design's own bench
+     - +116.6
+     - 0
+     - +1.4 at FF (func and shift)
+     - 0
+     - pass; drop 14.7 / 14.3 mV
+     - 9,077
+   * - release_8 (release bars of release 1.6, commit 500e311, mended main bench)
+     - whole sign-off, SIGNOFF PASS; 20 of 20 control mutants by the design's own bench
      - +116.6
      - 0
      - +1.4 at FF (func and shift)

@@ -17,7 +17,7 @@ release 1.2's clocks, ports and pin order in a die 12% smaller.
 
 | Product | Core clock | Die (um) | Commit of its figures | Sign-off command | Signed off against every target |
 | --- | --- | --- | --- | --- | --- |
-| Release 1.6 (`isq_eco4`), release 1.5 repaired | 900 MHz (1.111 ns) | 166.86 x 111.24 | 39b4545 (layout and sign-off of 71dc93e) | SIGNOFF PASS (signoff_10, release_7) | yes: every check, own check and review run of release 1.6 passes |
+| Release 1.6 (`isq_eco4`), release 1.5 repaired | 900 MHz (1.111 ns) | 166.86 x 111.24 | 500e311 (layout and sign-off of 71dc93e) | SIGNOFF PASS (signoff_10, release_8) | yes: every check, own check and review run of release 1.6 passes |
 | Release 1.5 (`isq_eco3`), the AXI4-Lite domain on its own clock pin | 900 MHz (1.111 ns) | 166.86 x 111.24 | 01b8df3 (layout and sign-off of 10d8868) | SIGNOFF PASS (signoff_9, release_6) | no: faults H1 to H3, repaired in release 1.6 |
 | Release 1.2 (`isq_eco2`) | 900 MHz (1.111 ns) | 166.86 x 111.24 | a4030a0 | SIGNOFF PASS (signoff_6, release_3; again in signoff_9) | no: review runs T1 and U1 miss |
 | Release 1.3, the 1.0 GHz grade (`isq_1g`) | 1.0 GHz (1.000 ns) | 166.86 x 111.24 | aaf1b76 (layout and sign-off of 02fb901) | SIGNOFF PASS (signoff_7, release_4; again in signoff_9) | no: review runs T1 and U1 miss |
@@ -54,16 +54,20 @@ frozen sources, and `make eco4` on ECO 3's filled database: 30 endpoints changed
 cells added and 32 removed with repair, none moved or resized (runs/eco4_1.rst). The
 rest keeps release 1.5's placement and wires, and the supply wires and vias on every
 layer equal ECO 2's. Releases 1.0 to 1.5 are unchanged, and `make` rebuilds them.
-Release 1.6 is commit 39b4545. Its figures come from the whole sign-off of
+Release 1.6 is commit 500e311. Its figures come from the whole sign-off of
 `isq_eco4` from a clean checkout of commit 71dc93e (signoff_10), whose ECO 4 layout
 equals the development run eco4_1's byte for byte; the commits since change no input
-of a layout stage (the tree-arrivals target, records and documents).
+of a layout stage (the tree-arrivals target, a check and two resets in ECO 4's main
+bench, records and documents), and make reran no stage for them.
 
 **Release 1.6 is signed off against every target.**
 The whole sign-off of `isq_eco4` from a clean checkout of commit 71dc93e (run
 signoff_10, runs/signoff_10.rst, 62 minutes with the build) gave SIGNOFF PASS with 29
-checks, frozen and goals included, and the release run in its own output folder
-(release_7, runs/release_7.rst) gave SIGNOFF PASS with 30 checks, record included.
+checks, frozen and goals included. The release run at commit 500e311 in its own
+output folder (release_8, runs/release_8.rst) gave SIGNOFF PASS with 30 checks, record
+included, with mutants 29 of 30 and 20 of 20 by the design's own bench alone; the
+earlier release run at 39b4545 (release_7) had passed too, with a control survivor
+that the mended bench now catches.
 The router's own check finds no violation over the whole die, the supply wires and
 vias equal ECO 2's on every layer, our own checks pass on its netlist and layout, and
 all 21 review runs pass on its final netlist, the four new ones included. `make
@@ -90,7 +94,7 @@ Power and drop rest on typical-only SRAM views and are estimates.
 | DRC, LVS, routing | no violation beyond a stock block's | pass | signoff_10 |
 | Equivalence of the final netlist with the patched RTL | proved, both clocks | equivalent | make eco4-equivalence in signoff_10 |
 | Issue rate, latency, dependent gap | 3.95 a cycle, 7 cycles, 1 cycle | 4.00, 6, 1 | signoff_10 (bench) |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 20 of 20 (the design's own bench alone: 29 of 30, 19 of 20) | signoff_10 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% and 100%; 29 of 30, 20 of 20, also by the design's own bench alone | signoff_10, release_8 |
 | SLVT share, instances | under 32% of cells; about 56,000 placed | 2.8% (LVT 6.2%, RVT 91.0%); 62,137 cells in the final layout, taps, fill and decap aside | scripts/cell_counts.py in signoff_10 |
 | Scan shift at 100 MHz with both pins driven, BIST, four-state reset, virus figures at 1.111 ns | pass | pass on all 16 chains, all 12 macros, the netlist; 4.00 issues a cycle on the virus | make eco4-own-checks in signoff_10 |
 | Hand-off views | GDS, LEF, Liberty at slow and fast with both clock pins, netlist, SPEF, SDC for each mode | built and checked (build/eco4/handoff/) | make eco4-views in signoff_10 |
@@ -437,13 +441,8 @@ Open:
   check takes for synchronizer stages. The equivalence check proves the result. A
   layout from a fresh synthesis of the ECO 4 RTL would meet that check again
   (runs/eco4_1.rst).
-- At the release bars, which count the design's own bench alone, a mutant that holds
-  the pin's gate on `s_axi_bvalid` open survives (19 of 20 control mutants, bar 14):
-  the review runs test=axi_reset_due and test=axi_reset_waiting catch it, but no run
-  of the design's own bench has a response due when `s_axi_aresetn` falls
-  (runs/release_7.rst).
-- CI takes about 47 minutes with the coverage and mutants of releases 1.5 and 1.6
-  (seen in a clean-clone run beside a sign-off run), against about 10 before.
+- CI takes about 50 minutes with the coverage and mutants of releases 1.5 and 1.6
+  (seen twice in clean-clone runs beside a sign-off run), against about 10 before.
 - The ECO takes the AXI4-Lite reset's test-mode choice in the release's AO32 form,
   because synthesis of the patched RTL builds it as an OA222 with a redundant
   consensus term that the sign-off crossing check follows (scripts/eco_consensus.py,
