@@ -972,7 +972,9 @@ runs/eco4_1.rst.
      - The port goes to a recovery only when its checkpoint is live, so no write
        waits, every snapshot is written before its branch leaves, and every write
        that a taken recovery drops belongs to a younger branch. Rename and
-       ``uop_ready`` keep release 1.5's timing.
+       ``uop_ready`` still take the *R* + 1 of any recovery as holding a snapshot
+       write back; since no write waits, a later branch group can be renamed a cycle
+       earlier than in release 1.5.
      - test=nonlive_recoveries, test=nonlive_older (an older checkpoint one cycle
        after a recovery), on the RTL and the final netlist
    * - H2
@@ -1000,4 +1002,4 @@ runs/eco4_1.rst.
 
 The run test=snapshot_drop keeps its expectation of ``uop_ready`` after a recovery
 that is not live, and passes on ECO 4's sources, because rename and the snapshot
-room rule still take such a recovery as holding the write back.
+room rule take the *R* + 1 of such a recovery as holding a write back.

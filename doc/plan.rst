@@ -100,9 +100,10 @@ in cycle 5. That holds only while no write waits, so the port goes to a recovery
 only once its checkpoint is known to be live, and the live lookup reaches the SRAMs'
 write enable and address select. A taken recovery drops every pending write, since
 each belongs to a younger branch, and one that names a checkpoint that is not live
-leaves the write in its cycle. Rename and ``uop_ready`` still take the registered
-recovery pin as holding the write back, which keeps the lookup off their paths and
-costs a group with a branch one cycle after a recovery that is not live.
+leaves the write in its cycle. Rename and ``uop_ready`` take the registered
+recovery pin, the *R* + 1 of any recovery, as holding a write back, which keeps the
+lookup off their paths: in the *R* + 1 of a recovery that is not live, rename holds a
+group with a branch while one snapshot waits.
 
 Snapshot room
 ~~~~~~~~~~~~~
@@ -145,9 +146,10 @@ A group without branches behind a group with four branches also waits for
 branch a group the rule never acts, so the virus keeps 4.00 issues a cycle. With one
 to four branches a group in turn, the branch-dense run issues 1.60 uops a cycle with
 the rule and 1.599 without it (``test=branch_dense``): 2.5 snapshots a group at one a
-cycle allow 4 / 2.5 = 1.6. A recovery that names a checkpoint that is not live no
-longer takes the port, but rename still holds a group with a branch for its *R* + 1,
-so it can add one cycle to a group taken just before it.
+cycle allow 4 / 2.5 = 1.6. A recovery that names a checkpoint that is not live
+leaves the port to the write, but rename still holds a group with a branch for its
+*R* + 1 while a snapshot waits, so it can add one cycle to a group taken just before
+it.
 
 Units
 -----

@@ -31,9 +31,11 @@ recovery drops only writes of younger branches. The first version also gave rena
 stall and the ``uop_ready`` count the live lookup. That changed the timing of groups
 after a recovery that is not live and moved 383 endpoints into the copy (map, free
 list, ring, input stage and the queue write gates). The final version keeps both on
-the registered pin, as in release 1.5, so rename, snapshot room and ``uop_ready``
-behave exactly as before, and the live lookup reaches only the SRAMs' write enable and
-address select.
+the registered pin, as in release 1.5, so rename and the snapshot room rule still
+take the *R* + 1 of any recovery as holding a write back, and the live lookup reaches
+only the SRAMs' write enable and address select. Since no write waits, a later branch
+group can be renamed a cycle earlier than in release 1.5 (no run in this record
+measures that difference).
 
 BVALID and RVALID take one more gate with the pin. The path from the pin to the two
 outputs is bounded by the reset pins' 1.111 ns maximum delay less the 778 ps output

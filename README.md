@@ -41,8 +41,9 @@ Repairs of release 1.5):
   port, so a run of them pushed the pending snapshot writes back without bound, and a
   later recovery could restore a snapshot that was never written. The port now goes
   to a recovery only when its checkpoint is live, so no write waits and every
-  snapshot is written before its branch leaves. Rename and `uop_ready` keep release
-  1.5's timing.
+  snapshot is written before its branch leaves. Rename and `uop_ready` still take the
+  *R* + 1 of any recovery as holding a snapshot write back; since no write waits, a
+  later branch group can be renamed a cycle earlier than in release 1.5.
 - H2: `s_axi_bvalid` and `s_axi_rvalid` followed the synchronized AXI4-Lite reset and
   could be high for two edges with `s_axi_aresetn` low. They are now also gated by the
   pin, low while it is low, as the AXI4 reset rule asks of a slave.
